@@ -173,10 +173,16 @@ repair_design -max_wire_length $max_wire_length -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0
 
 # PORT BUFFERS
-# Repair has buffered the lookup and scan inputs. The ring inputs that decode
-# addresses and the two reset inputs still meet logic, so each gets a buffer
-# of its own, which the later repairs keep.
-set_dont_touch [get_cells [buffer_logic_ports BUFx4_ASAP7_75t_[primary_tag] {clk ring_clk}]]
+# Setup repair removes buffers, so that many inputs meet logic again. Each
+# input but the clocks gets a buffer of its own here, marked so that the later
+# repairs keep it.
+set port_buffers [buffer_logic_ports BUFx4_ASAP7_75t_[primary_tag] {clk ring_clk}]
+set port_buffer_cells [get_cells $port_buffers]
+if {[llength $port_buffer_cells] != [llength $port_buffers]} {
+    error "[llength $port_buffers] port buffers inserted, [llength $port_buffer_cells] found by name"
+}
+set_dont_touch $port_buffer_cells
+puts "port buffers: [llength $port_buffers] inserted and kept"
 detailed_placement
 check_placement -verbose
 
