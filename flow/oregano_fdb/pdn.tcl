@@ -48,3 +48,30 @@ define_pdn_grid -name bank -macro -cells $bank_master -voltage_domains CORE -hal
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
+
+# The grid generator leaves out a strap that it finds too close to another, without a message, so
+# every bump column must be seen to hold all of its M9 straps.
+set m9_centres {VDD {} VSS {}}
+foreach net_name {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+            dict lappend m9_centres $net_name [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+        }
+    }
+}
+set columns [expr {round(($die_width - 2 * $bump_x0) / $bump_pitch) + 1}]
+for {set column 0} {$column < $columns} {incr column} {
+    set x [expr {$bump_x0 + $column * $bump_pitch}]
+    set net_name [expr {$column % 2 ? "VDD" : "VSS"}]
+    set found 0
+    foreach centre [lsort -unique -real [dict get $m9_centres $net_name]] {
+        if {abs($centre - $x) <= $bump_pad / 2.0} {
+            incr found
+        }
+    }
+    if {$found != $m9_straps} {
+        error "bump column at x = $x um has $found $net_name M9 straps under its pad, not $m9_straps; $net_name M9 straps lie at [lsort -unique -real [dict get $m9_centres $net_name]]"
+    }
+}
+puts "M9: $m9_straps straps under each of $columns bump columns"

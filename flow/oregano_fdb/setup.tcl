@@ -47,8 +47,8 @@ set m7_pitch 5.0
 set m8_width 1.5               ;# the widest that keeps the 1 um wide-metal spacing at this pitch
 set m8_pitch 5.0
 set m9_width 2.0               ;# the widest M9 shape the design rules allow
-set m9_space 1.0               ;# wide-metal spacing of M9
-set m9_straps 7                ;# straps per bump column, together 20 um wide under a 16 um pad
+set m9_space 2.08              ;# the grid generator drops a strap closer than its own width to another
+set m9_straps 4                ;# straps per bump column, 8 um of metal, all under the 16 um pad
 
 # PINS
 # West windows lie in the channel between the two named rows of the west column.
