@@ -8,9 +8,8 @@ ring and the scan chains enter on the south edge, and the supply comes only
 from the bumps above the block. These notes are for the chip's integration. The
 port behaviour is in Interfaces and the design in the Specification.
 
-The outline is a first estimate and is fixed at RTL freeze, which has not been
-declared yet. Everything below that depends on it (pin windows, bump count)
-moves with it.
+The outline, 720 x 600 um, is fixed at RTL freeze (RTL of commit 2e5e491), and
+the pin windows and bump count below follow from it.
 
 West edge
 =========
@@ -155,8 +154,9 @@ chip's bump array must coincide with this map, so the block is placed with the
 chip bump nearest its lower-left corner at (10, 25) um in block coordinates,
 on a VSS column.
 
-- Inside the block, M9 straps 6 um wide run under every bump column, M8 straps
-  run across at a 10 um pitch, and M7 strap pairs at a 10 um pitch feed the
+- Inside the block, four M9 straps 2 um wide run under every bump column,
+  within the pad's 16 um; M8 straps 1.5 um wide run across, one of each rail
+  every 5 um; and M7 straps, one of each rail every 5 um, feed the
   partitions' M6 pins and the spine's rails. The pattern is mirror-symmetric
   about x = 360.
 - M8 and M9 carry power only over the whole block, and the chip must route no
@@ -176,8 +176,7 @@ Scan
 - Chains 0 to 119 are the partitions' (15 each, instance order ``u_bank_a0``
   to ``u_bank_a3``, then ``u_bank_b0`` to ``u_bank_b3``), chains 120 to 157
   the top's ``clk`` chains and 158 to 161 its ``ring_clk`` chains. The counts
-  are set again from synthesis until RTL freeze, and the pin windows on the
-  south edge move with them.
+  follow the frozen RTL's flops.
 - Shift runs at 100 MHz on both clocks with ``scan_en`` high and both resets
   held inactive. The reset synchronizer flops are not on any chain.
 - Chains use SDFH flops, whose output is inverted, so a chain may invert its

@@ -16,11 +16,14 @@ We build it in ASAP7 at full size as two levels. The bank partition
 and the power grid from the bumps down to the partitions. That is 104 SRAMs
 and about 300,000 placed cells.
 
-RTL freeze has not been declared yet. The outlines, cell counts and power
-figures below are first estimates, and the outlines are fixed at RTL freeze
-from measured cell area. Figures measured so far are given with the run that
-produced them, and they come from the flow's own reports, not from sign-off. Every figure that rests on the SRAM's typical-only timing
-and power view is marked as an estimate.
+RTL freeze is declared at the RTL of commit 2e5e491: the whole sign-off runs
+of both levels call for no further RTL change, and what they leave open lies in
+the layout. Any later RTL change needs a reason from a report, a review finding
+or a failing test. The outlines are fixed at freeze from measured cell area
+(see Partition and Top). Figures measured so far are given with the run that
+produced them, and they come from the flow's own reports unless a sign-off run
+is named. Every figure that rests on the SRAM's typical-only timing and power
+view is marked as an estimate.
 
 The ports, formats and registers are in Interfaces. The update protocol is
 model-checked as described in Update protocol model.
@@ -625,9 +628,18 @@ from the measured cell area, in steps of 10 um. At 8 or 12 ways the row holds
 Measured so far, the partition synthesizes to about 21,000 cells with 5,965
 flops, well below the estimate. On the first outline of 290 x 140 um it
 placed at 56.6%. Because the height is fixed by the bump pitch, we narrowed it
-to 280 x 140 um (2:1), where the routed and filled partition fills 60.0% of its
-core (sign-off run of commit c8f9843). The outline is fixed at RTL freeze, which
-is not declared yet.
+to 280 x 140 um (2:1).
+
+Outline at RTL freeze. The partition's whole sign-off run (commit 694e7ee,
+SIGNOFF PASS) measures 4,536.6 um2 of standard cells and 18,258.2 um2 of SRAMs
+in a core of 38,257 um2, which is 60.0%. At the 62% target the core would be
+(18,258.2 + 4,536.6) / 0.62 = 36,766 um2, or 263 um wide at the 140 um height.
+The SRAM row with its pin channels and the west channel needs 277.6 um, so the
+row, not the cell area, sets the width: 280 um, the next multiple of the top's
+M7 strap pitch. The height stays 140 um, inside the 138 to 150 um that the row
+pitch and the 12 um channel limit allow, with 10 um channels. The partition's
+outline is fixed at 280 x 140 um, 60.0% utilized, two points under the target
+because of the SRAM row.
 
 Top
 ---
@@ -685,6 +697,15 @@ Top
 - Signals route on M1 to M7. M7 crosses the partitions between the top's power
   straps. M8 and M9 carry power only.
 
+Outline at RTL freeze. The top's own logic measures 11,932 um2 of standard
+cells (first whole sign-off run of the top, commit 694e7ee). At 62% that asks
+for 19,245 um2, which is 32 um of spine width over the 600 um height, so the
+cell area does not set the outline. The spine's centre line must lie on a bump
+column, which allows spine widths of 50, 150 or 250 um for two 280 um columns;
+50 um gives about 3,200 vertical tracks for about 3,300 bus wires, so the
+spine is 150 um. The height follows from four partition rows on the 150 um row
+pitch. The top's outline is fixed at 720 x 600 um.
+
 Power grid
 ==========
 
@@ -698,9 +719,12 @@ sees. Measured from its pin edge, every instance has VDD columns at 35, 135 and
 235 um and VSS columns at 85, 185 and 285 um. The rows are 150 um apart, three
 bump pitches, so every row of instances sees the same bump rows.
 
-- The top has M9 straps under every bump column, M8 straps across, and M7
-  strap pairs every 10 um down to the partitions' M6 pins and the spine's
-  rails. Every strap pitch divides the 100 um period of the bump map, and the
+- The top has four M9 straps, 2 um wide and 4.08 um apart, under every bump
+  column, all beneath the 16 um pad (M9 allows no wider shape, and the grid
+  generator drops a strap closer than its own width to another). M8 straps
+  1.5 um wide run across, one of each rail every 5 um, and M7 straps 0.288 um
+  wide, one of each rail every 5 um, go down to the partitions' M6 pins and
+  the spine's rails. Every strap pitch divides the 100 um period of the bump map, and the
   pattern is mirror-symmetric about x = 360, so one partition grid fits every
   instance.
 - The partition has M1 and M2 rails and M5 and M6 straps, with its supply pins
@@ -780,8 +804,7 @@ Test
   a chain may invert its data.
 - Each level has ceil(F / 400) chains per clock for F flops of that clock. The
   package holds 15 chains per partition, 38 ``clk`` chains and 4 ``ring_clk``
-  chains in the top's own logic, 162 in all, and these are set again from the
-  flops of each synthesis until RTL freeze.
+  chains in the top's own logic, 162 in all, from the flops of the frozen RTL.
 - Each partition's chains are ports in its RTL, and the top brings every chain
   to south-edge pins. The chip's test controller feeds them, so the block has
   no compression.
