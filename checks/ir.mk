@@ -10,7 +10,7 @@ PARTITION_IR ?= $(BUILD)/signoff/fdb_bank
 TOP_IR ?= $(BUILD)/signoff/oregano_fdb
 IR_RESTATE = python3 checks/ir_restated.py --supply $(IR_SUPPLY) --scale $(IR_SCALE) --limit $(IR_LIMIT_PCT)
 
-.PHONY: check-ir check-selftest-ir
+.PHONY: check-ir check-selftest-ir check-ir-distributed check-selftest-ir-distributed
 
 check-ir:
 	$(IR_RESTATE) --partition $(PARTITION_IR) --top $(TOP_IR)
@@ -27,3 +27,23 @@ signoff/fdb_bank.feed.toml: $(TOP)/2_floorplan.odb $(call stamps,flow/oregano_fd
 check-selftest-ir:
 	python3 checks/expect.py tests/cases/ir_restated/cases.json --logs $(SELFTEST)/ir -- \
 		$(IR_RESTATE) --partition {partition} --top {top}
+
+# DISTRIBUTED PARTITION CURRENT
+# Sign-off's IR analysis draws each partition's whole current at one node at
+# its centre. This stand-in solves the top's M7 to M9 grid with each
+# partition's current shared among the V6 vias on its M6 supply pins, against
+# the top's share of the limit.
+TOP_IR_LIMIT_PCT := 1.6
+IR_DISTRIBUTED = python3 checks/ir_distributed.py --lef $(BANK_LEF) --limit $(TOP_IR_LIMIT_PCT)
+
+check-ir-distributed: $(TOP)/final.def $(BANK_LEF) signoff/oregano_fdb.bumps.toml
+	$(IR_DISTRIBUTED) --def $(TOP)/final.def --sources signoff/oregano_fdb.bumps.toml \
+		--powers $(TOP_IR)/power/instances.tsv --partition-report $(PARTITION_IR)/report.json
+
+IR_DISTRIBUTED_CASES := tests/cases/ir_distributed
+
+check-selftest-ir-distributed:
+	python3 checks/expect.py $(IR_DISTRIBUTED_CASES)/cases.json --logs $(SELFTEST)/ir_distributed -- \
+		python3 checks/ir_distributed.py --lef $(IR_DISTRIBUTED_CASES)/fdb_bank.lef --limit $(TOP_IR_LIMIT_PCT) \
+		--def $(IR_DISTRIBUTED_CASES)/{def} --sources $(IR_DISTRIBUTED_CASES)/{sources} \
+		--powers $(IR_DISTRIBUTED_CASES)/{powers} --partition-report $(IR_DISTRIBUTED_CASES)/{report}

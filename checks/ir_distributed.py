@@ -1,0 +1,490 @@
+#!/usr/bin/env python3
+"""Static IR drop of the top's grid with each partition's current spread over its supply sites.
+
+The top's supply grid above M6 (the M7, M8 and M9 straps and the vias between
+them, as the routed DEF draws them) is solved as a resistor network for each
+rail. The sources are the bump points of the sign-off configuration, held at
+the ideal supply. Each partition instance draws its own sign-off run's power,
+shared equally among the V6 vias that join the top's M7 straps to its M6 supply
+pins; each of the top's own cells draws its power from the top's sign-off power
+run, at the nearest node of an M7 strap of its net. The drop below M7 inside the
+top's own cells (V1 to V6 stacks and M1/M2 rails) is left out.
+
+Sheet resistances come from the kit's extraction rules (resistance per um at
+each layer's minimum width), via resistances per cut from the kit's RC
+settings. Each partition instance's worst drop is also added to the
+partition's own sign-off drop and restated at --scale times power against
+--instance-limit. Exit 0 when the worst drop of every rail is within --limit
+percent of the supply and every restatement within its limit, 1 when it is not, 2 when an input can't be read or the network
+can't be solved.
+"""
+
+import argparse
+import bisect
+import json
+import math
+import re
+import sys
+
+import numpy as np
+
+# Ohms per square: extraction rules' resistance per um at minimum width times that width.
+SHEET = {"M7": 12.5095 * 0.032, "M8": 8.44656 * 0.04, "M9": 8.89465 * 0.04}
+# Ohms per cut.
+CUT = {"V6": 8.2, "V7": 8.2, "V8": 6.3}
+GRID_LAYERS = ("M7", "M8", "M9")
+
+
+class InputError(Exception):
+    pass
+
+
+def parse_def(path, nets):
+    """Components, via definitions and the special wiring of the given nets."""
+    units = None
+    components = {}
+    vias = {}
+    wires = {net: [] for net in nets}
+    via_places = {net: [] for net in nets}
+    section = None
+    current = None
+    statement = ""
+    with open(path) as handle:
+        for line in handle:
+            text = line.strip()
+            if section is None:
+                if text.startswith("UNITS DISTANCE MICRONS"):
+                    units = float(text.split()[3])
+                elif text.startswith("VIAS "):
+                    section = "VIAS"
+                elif text.startswith("COMPONENTS "):
+                    section = "COMPONENTS"
+                elif text.startswith("SPECIALNETS "):
+                    section = "SPECIALNETS"
+                continue
+            if text.startswith("END " + section):
+                section = None
+                statement = ""
+                continue
+            statement += " " + text
+            if section == "SPECIALNETS":
+                # Lines of one net are handled as they come, since a net runs to many lines.
+                match = re.match(r"-\s+(\S+)", text)
+                if match:
+                    current = match.group(1) if match.group(1) in nets else None
+                if current is not None:
+                    parse_special_line(text, current, wires, via_places, units)
+                statement = ""
+                continue
+            if not text.endswith(";"):
+                continue
+            if section == "VIAS":
+                parse_via(statement, vias)
+            elif section == "COMPONENTS":
+                match = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
+                                 statement)
+                if match:
+                    name, master, x, y, orient = match.groups()
+                    components[name.replace("\\", "")] = (master, int(x) / units, int(y) / units, orient)
+            statement = ""
+    if units is None:
+        raise InputError(f"{path}: no UNITS DISTANCE MICRONS")
+    for net in nets:
+        if not wires[net]:
+            raise InputError(f"{path}: net {net} has no special wires")
+    return components, vias, wires, via_places
+
+
+def parse_special_line(text, net, wires, via_places, units):
+    match = re.search(r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+\(\s*(\S+)\s+(\S+)\s*\)\s*(.*)", text)
+    if not match:
+        return
+    layer, width, x1, y1, rest = match.groups()
+    x1 = int(x1) / units
+    y1 = int(y1) / units
+    second = re.match(r"\(\s*(\S+)\s+(\S+)\s*\)", rest)
+    if second:
+        x2 = x1 if second.group(1) == "*" else int(second.group(1)) / units
+        y2 = y1 if second.group(2) == "*" else int(second.group(2)) / units
+        if layer in GRID_LAYERS:
+            wires[net].append((layer, int(width) / units, x1, y1, x2, y2))
+        return
+    name = rest.strip().rstrip(";").strip()
+    if name:
+        via_places[net].append((name, x1, y1))
+
+
+def parse_via(statement, vias):
+    match = re.match(r"\s*-\s+(\S+)", statement)
+    if not match:
+        return
+    name = match.group(1)
+    layers = re.search(r"\+\s+LAYERS\s+(\S+)\s+(\S+)\s+(\S+)", statement)
+    if layers:
+        rowcol = re.search(r"\+\s+ROWCOL\s+(\d+)\s+(\d+)", statement)
+        cuts = int(rowcol.group(1)) * int(rowcol.group(2)) if rowcol else 1
+        vias[name] = (layers.group(1), layers.group(2), layers.group(3), cuts)
+        return
+    rects = re.findall(r"\+\s+RECT\s+(\S+)", statement)
+    cut_layers = [layer for layer in rects if layer.startswith("V")]
+    metal = [layer for layer in rects if layer.startswith("M")]
+    if cut_layers and len(set(metal)) == 2:
+        low, high = sorted(set(metal), key=lambda layer: int(layer[1:]))
+        vias[name] = (low, cut_layers[0], high, len(cut_layers))
+
+
+def read_sources(path):
+    text = open(path).read()
+    sources = {}
+    for net in ("VDD", "VSS"):
+        match = re.search(net + r"\s*=\s*\[(.*?)\n\]", text, re.S)
+        if not match:
+            raise InputError(f"{path}: no source list for {net}")
+        points = re.findall(r'\[\s*"(\w+)"\s*,\s*(-?[\d.]+)\s*,\s*(-?[\d.]+)\s*\]', match.group(1))
+        if not points:
+            raise InputError(f"{path}: the source list for {net} is empty")
+        sources[net] = [(layer, float(x), float(y)) for layer, x, y in points]
+    return sources
+
+
+def read_powers(path):
+    powers = {}
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if "instance" not in header or "total_w" not in header:
+            raise InputError(f"{path}: no instance and total_w columns")
+        name_col = header.index("instance")
+        total_col = header.index("total_w")
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(header):
+                raise InputError(f"{path}: a line with {len(fields)} fields: {line.strip()[:80]}")
+            powers[fields[name_col].replace("\\", "")] = float(fields[total_col])
+    if not powers:
+        raise InputError(f"{path}: no instances")
+    return powers
+
+
+def lef_size(path, master):
+    text = open(path).read()
+    match = re.search(r"MACRO\s+" + re.escape(master) + r"\b.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S)
+    if not match:
+        raise InputError(f"{path}: no SIZE for {master}")
+    return float(match.group(1)), float(match.group(2))
+
+
+class Network:
+    """Nodes on straps; conductances between neighbours along a strap and through vias."""
+
+    def __init__(self, straps):
+        self.straps = straps      # list of (layer, width, vertical, fixed coordinate, low, high)
+        self.points = [dict() for _ in straps]   # strap -> position along it -> node
+        self.count = 0
+        self.edges = []
+
+    def strap_at(self, layer, x, y, tolerance=1e-6):
+        found = []
+        for index, (strap_layer, width, vertical, fixed, low, high) in enumerate(self.straps):
+            if strap_layer != layer:
+                continue
+            across, along = (x, y) if vertical else (y, x)
+            if abs(across - fixed) <= width / 2 + tolerance and low - tolerance <= along <= high + tolerance:
+                found.append(index)
+        return found
+
+    def node(self, strap, x, y):
+        layer, width, vertical, fixed, low, high = self.straps[strap]
+        along = round(y if vertical else x, 4)
+        nodes = self.points[strap]
+        if along not in nodes:
+            nodes[along] = self.count
+            self.count += 1
+        return nodes[along]
+
+    def link(self, a, b, ohms):
+        self.edges.append((a, b, 1.0 / ohms))
+
+    def finish(self):
+        for strap, nodes in enumerate(self.points):
+            layer, width, vertical, fixed, low, high = self.straps[strap]
+            ordered = sorted(nodes.items())
+            for (pos_a, node_a), (pos_b, node_b) in zip(ordered, ordered[1:]):
+                length = pos_b - pos_a
+                if length <= 0:
+                    continue
+                self.link(node_a, node_b, SHEET[layer] * length / width)
+
+
+def index_straps(wires):
+    straps = []
+    for layer, width, x1, y1, x2, y2 in wires:
+        if abs(x1 - x2) < 1e-9:
+            straps.append((layer, width, True, x1, min(y1, y2), max(y1, y2)))
+        elif abs(y1 - y2) < 1e-9:
+            straps.append((layer, width, False, y1, min(x1, x2), max(x1, x2)))
+    return straps
+
+
+class StrapLookup:
+    """Straps of one layer by their fixed coordinate, for nearest-strap queries. Vertical layers
+    (M7, M9) are looked up by x, horizontal ones (M8) by y."""
+
+    def __init__(self, straps, layer):
+        self.entries = sorted((fixed, index) for index, (lay, width, vertical, fixed, low, high) in enumerate(straps)
+                              if lay == layer)
+        self.keys = [fixed for fixed, index in self.entries]
+        self.straps = straps
+
+    def nearest(self, across, along):
+        position = bisect.bisect_left(self.keys, across)
+        best = None
+        for candidate in range(max(0, position - 8), min(len(self.keys), position + 8)):
+            fixed, index = self.entries[candidate]
+            layer, width, vertical, fixed, low, high = self.straps[index]
+            if not low - 1e-6 <= along <= high + 1e-6:
+                continue
+            distance = abs(fixed - across)
+            if best is None or distance < best[0]:
+                best = (distance, index)
+        return None if best is None else best[1]
+
+
+def solve_net(net, wires, via_places, vias, sources, partitions, cells, powers, partition_watts, volts):
+    straps = index_straps(wires)
+    network = Network(straps)
+    m7 = StrapLookup(straps, "M7")
+    if not m7.entries:
+        raise InputError(f"{net}: no M7 straps")
+
+    lookups = {layer: StrapLookup(straps, layer) for layer in GRID_LAYERS}
+
+    def strap_of(layer, x, y):
+        lookup = lookups[layer]
+        if not lookup.entries:
+            return None
+        vertical = straps[lookup.entries[0][1]][2]
+        across, along = (x, y) if vertical else (y, x)
+        index = lookup.nearest(across, along)
+        if index is None or abs(straps[index][3] - across) > straps[index][1] / 2 + 1e-6:
+            return None
+        return index
+
+    # Vias inside the grid: M7-M8 and M8-M9.
+    grid_vias = 0
+    site_vias = {name: [] for name in partitions}
+    by_layer = {layer: [] for layer in GRID_LAYERS}
+    for index, strap in enumerate(straps):
+        by_layer[strap[0]].append(index)
+    for name, x, y in via_places:
+        if name not in vias:
+            raise InputError(f"via {name} has no definition")
+        low, cut, high, cuts = vias[name]
+        if cut in ("V7", "V8"):
+            a = strap_of(low, x, y)
+            b = strap_of(high, x, y)
+            if a is None or b is None:
+                raise InputError(f"{net}: {name} at ({x}, {y}) lies on no {low} or {high} strap")
+            network.link(network.node(a, x, y), network.node(b, x, y), CUT[cut] / cuts)
+            grid_vias += 1
+        elif cut == "V6":
+            for pname, (x0, y0, x1, y1) in partitions.items():
+                if x0 <= x <= x1 and y0 <= y <= y1:
+                    site_vias[pname].append((x, y, CUT[cut] / cuts))
+                    break
+    if grid_vias == 0:
+        raise InputError(f"{net}: no M7-M8 or M8-M9 vias")
+
+    # Sources.
+    fixed_nodes = set()
+    for layer, x, y in sources:
+        strap = strap_of(layer, x, y)
+        if strap is None:
+            raise InputError(f"{net}: source ({layer}, {x}, {y}) lies on no wire of {net}")
+        fixed_nodes.add(network.node(strap, x, y))
+
+    # Loads.
+    loads = {}
+
+    def add_load(node, amps):
+        loads[node] = loads.get(node, 0.0) + amps
+
+    site_nodes = {}
+    for pname, sites in site_vias.items():
+        if not sites:
+            raise InputError(f"{net}: partition {pname} has no V6 supply sites")
+        amps = partition_watts / volts
+        share = amps / len(sites)
+        entries = []
+        for x, y, ohms in sites:
+            strap = strap_of("M7", x, y)
+            if strap is None:
+                raise InputError(f"{net}: V6 site ({x}, {y}) of {pname} lies on no M7 strap")
+            node = network.node(strap, x, y)
+            add_load(node, share)
+            entries.append((node, ohms, share))
+        site_nodes[pname] = entries
+
+    cell_nodes = []
+    cell_amps = 0.0
+    for name, (x, y) in cells.items():
+        watts = powers.get(name, 0.0)
+        if watts <= 0:
+            continue
+        # A cell at the die's edge lies just beyond the straps' ends: it is fed from the nearest end.
+        low_end = min(straps[index][4] for fixed, index in m7.entries)
+        high_end = max(straps[index][5] for fixed, index in m7.entries)
+        along = min(max(y, low_end), high_end)
+        strap = m7.nearest(x, along)
+        if strap is None or abs(along - y) > 5.0:
+            raise InputError(f"{net}: cell {name} at ({x}, {y}) has no M7 strap of {net} nearby")
+        node = network.node(strap, straps[strap][3], along)
+        add_load(node, watts / volts)
+        cell_nodes.append(node)
+        cell_amps += watts / volts
+
+    network.finish()
+    count = network.count
+    edges = np.array([(a, b) for a, b, g in network.edges], dtype=np.int64)
+    conductance = np.array([g for a, b, g in network.edges])
+    diagonal = np.bincount(edges[:, 0], conductance, count) + np.bincount(edges[:, 1], conductance, count)
+    current = np.zeros(count)
+    for node, amps in loads.items():
+        current[node] += amps
+    free = np.ones(count, dtype=bool)
+    free[list(fixed_nodes)] = False
+    if not free.any():
+        raise InputError(f"{net}: every node is a source")
+
+    def apply(vector):
+        result = diagonal * vector
+        result -= np.bincount(edges[:, 0], conductance * vector[edges[:, 1]], count)
+        result -= np.bincount(edges[:, 1], conductance * vector[edges[:, 0]], count)
+        return result
+
+    drop = solve(apply, diagonal, current, free, net)
+    # The current into the sources must equal the loads.
+    residual = apply(drop) - current
+    source_amps = -residual[~free].sum()
+    total_amps = current.sum()
+    if abs(source_amps - total_amps) > 1e-6 * max(1.0, total_amps):
+        raise InputError(f"{net}: sources deliver {source_amps:.6f} A for {total_amps:.6f} A of load")
+
+    partition_worst = {}
+    for pname, entries in site_nodes.items():
+        values = [drop[node] + ohms * amps for node, ohms, amps in entries]
+        partition_worst[pname] = (max(values), sum(values) / len(values))
+    cells_worst = max((drop[node] for node in cell_nodes), default=0.0)
+    return {
+        "nodes": count,
+        "grid_vias": grid_vias,
+        "sites": {pname: len(entries) for pname, entries in site_nodes.items()},
+        "amps": total_amps,
+        "cell_amps": cell_amps,
+        "partitions": partition_worst,
+        "cells_worst": cells_worst,
+        "worst": max([cells_worst] + [worst for worst, mean in partition_worst.values()]),
+    }
+
+
+def solve(apply, diagonal, current, free, net, tolerance=1e-10, limit=200000):
+    """Conjugate gradients with a diagonal preconditioner on the free nodes; sources stay at zero drop."""
+    if np.any(diagonal[free] <= 0):
+        raise InputError(f"{net}: a node joins no wire")
+    x = np.zeros_like(current)
+    b = np.where(free, current, 0.0)
+    r = b.copy()
+    inverse = np.where(free, 1.0 / np.where(diagonal > 0, diagonal, 1.0), 0.0)
+    z = inverse * r
+    p = z.copy()
+    rz = r @ z
+    norm = np.linalg.norm(b)
+    for iteration in range(limit):
+        q = apply(p)
+        q[~free] = 0.0
+        alpha = rz / (p @ q)
+        x += alpha * p
+        r -= alpha * q
+        if np.linalg.norm(r) <= tolerance * norm:
+            return x
+        z = inverse * r
+        rz_next = r @ z
+        p = z + (rz_next / rz) * p
+        rz = rz_next
+    raise InputError(f"{net}: the solver did not converge in {limit} iterations")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--def", dest="def_file", required=True, help="the top's routed DEF")
+    parser.add_argument("--lef", required=True, help="the partition's abstract, for its size")
+    parser.add_argument("--master", default="fdb_bank")
+    parser.add_argument("--sources", required=True, help="sign-off configuration with [power.sources]")
+    parser.add_argument("--powers", required=True, help="instances.tsv of the top's sign-off power run")
+    parser.add_argument("--partition-report", required=True, help="report.json of the partition's sign-off run")
+    parser.add_argument("--supply", type=float, default=0.7)
+    parser.add_argument("--limit", type=float, required=True, help="the top's share, percent of the supply")
+    parser.add_argument("--scale", type=float, default=1.25, help="peak power over the workload's")
+    parser.add_argument("--instance-limit", type=float, default=3.0,
+                        help="percent of the supply for the top's and partition's drops together at peak")
+    args = parser.parse_args()
+
+    try:
+        report = json.load(open(args.partition_report))
+        partition_mw = report.get("figures", {}).get("power_mw")
+        partition_pct = report.get("figures", {}).get("ir_drop_pct")
+        if not isinstance(partition_pct, (int, float)) or partition_pct < 0:
+            raise InputError(f"{args.partition_report}: no ir_drop_pct figure")
+        if not isinstance(partition_mw, (int, float)) or partition_mw <= 0:
+            raise InputError(f"{args.partition_report}: no power_mw figure")
+        if report.get("verdict") not in ("PASS",):
+            raise InputError(f"{args.partition_report}: the partition's run did not pass ({report.get('verdict')})")
+        width, height = lef_size(args.lef, args.master)
+        sources = read_sources(args.sources)
+        powers = read_powers(args.powers)
+        components, vias, wires, via_places = parse_def(args.def_file, ("VDD", "VSS"))
+        partitions = {}
+        cells = {}
+        for name, (master, x, y, orient) in components.items():
+            if master == args.master:
+                if orient in ("R90", "R270", "MXR90", "MYR90"):
+                    raise InputError(f"{name}: turned partitions are not handled")
+                partitions[name] = (x, y, x + width, y + height)
+            else:
+                cells[name] = (x, y)
+        if not partitions:
+            raise InputError(f"{args.def_file}: no instance of {args.master}")
+        missing = [name for name in cells if name not in powers]
+        if len(missing) > 0.01 * len(cells):
+            raise InputError(f"{len(missing)} of {len(cells)} cells have no power in {args.powers}")
+        print(f"inputs: {len(partitions)} partitions at {partition_mw:.3f} mW each, {len(cells)} other instances, "
+              f"{sum(powers.get(name, 0.0) for name in cells) * 1e3:.3f} mW in them")
+        failed = False
+        for net in ("VDD", "VSS"):
+            result = solve_net(net, wires[net], via_places[net], vias, sources[net], partitions, cells, powers,
+                               partition_mw * 1e-3, args.supply)
+            worst_pct = 100.0 * result["worst"] / args.supply
+            print(f"{net}: {result['nodes']} nodes, {result['grid_vias']} grid vias, "
+                  f"{min(result['sites'].values())} to {max(result['sites'].values())} sites a partition, "
+                  f"{result['amps']:.4f} A")
+            for pname, (worst, mean) in sorted(result["partitions"].items()):
+                restated = args.scale * (100 * worst / args.supply + partition_pct)
+                over = restated > args.instance_limit
+                failed |= over
+                print(f"  {pname}: worst {worst * 1e3:.2f} mV ({100 * worst / args.supply:.3f}%), "
+                      f"mean {mean * 1e3:.2f} mV; with the partition's own {partition_pct:.3f}% at "
+                      f"{args.scale} x power: {restated:.3f}% against {args.instance_limit}%"
+                      f"{' FAIL' if over else ''}")
+            print(f"  own cells: worst {result['cells_worst'] * 1e3:.2f} mV "
+                  f"({100 * result['cells_worst'] / args.supply:.3f}%)")
+            verdict = "PASS" if worst_pct <= args.limit else "FAIL"
+            failed |= verdict == "FAIL"
+            print(f"{verdict} {net}: worst {result['worst'] * 1e3:.2f} mV = {worst_pct:.3f}% against {args.limit}%")
+    except (InputError, OSError, ValueError, json.JSONDecodeError) as error:
+        print(f"ERROR {error}")
+        return 2
+    print("IR DISTRIBUTED " + ("FAIL" if failed else "PASS"))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
