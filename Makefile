@@ -80,9 +80,10 @@ model:
 
 all: fdb_bank-gds fdb_bank-lef fdb_bank-lib oregano_fdb
 
-signoff: all checks signoff/fdb_bank.feed.toml
+signoff: all oregano_fdb-gds checks signoff/fdb_bank.feed.toml
 	status=0; \
 	signoff run signoff/fdb_bank.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/fdb_bank || status=1; \
 	signoff run signoff/oregano_fdb.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/oregano_fdb || status=1; \
 	$(MAKE) --no-print-directory check-ir || status=1; \
+	$(MAKE) --no-print-directory check-ir-distributed || status=1; \
 	exit $$status
