@@ -24,11 +24,13 @@ so far:
 - CI runs the early sign-off run (``signoff run --early``) on both levels and
   the floorplan and scan check (``checks/floorplan.tcl``) on every landing.
 - Placement timing comes from the flow's own reports at the slow corner.
-- The partition's whole sign-off run passes (commit 694e7ee). The top's first
-  whole sign-off run of the same commit passes slack in both modes and fails
-  on IR, M9 width and port buffers, as signoff/pending lists. Flat timing
-  across the hierarchy ran on an earlier routed layout of the same flow, and
-  the IR restatement per instance has not run.
+- The partition's whole sign-off run passes. The top's whole sign-off run
+  (layout of commit f8b1237) passes slack in both modes, electrical, DRC and
+  power; its IR item stays open as a limit of sign-off's analysis, which draws
+  each partition's current at one point, and the own check that spreads that
+  current over the partition's supply vias passes (runs, Top, whole sign-off
+  run with the narrow M9 straps). Flat timing across the hierarchy passes on
+  the same layout.
 
 .. list-table::
    :header-rows: 1

@@ -27,6 +27,7 @@ oregano_fdb place 05   c8f9843  placed      +4.7      0          -0.9       \-  
 oregano_fdb place 06   5753850  placed      +16.3     0          -1.0       \-        \-     \-
 oregano_fdb route 01   694e7ee  routed ECO  +4.0      0          +25.5      0         0      11,932 um2
 fdb_bank signoff 02    694e7ee  routed ECO  +3.2      0          +19.3      0         0      4,537 um2
+oregano_fdb route 02   f8b1237  routed ECO  +1.4      0          +7.4       0         0      11,896 um2
 =====================  =======  ==========  ========  =========  =========  ========  =====  ===========
 
 Records:
@@ -40,6 +41,9 @@ Records:
   fix into the SRAMs and the drop that is still over its share.
 - ``oregano_fdb_route_01.rst``: the top's first route and whole sign-off
   run, the hold over-padding at the ports, and the misses that remain.
+- ``oregano_fdb_signoff_01.rst``: the top's whole sign-off run with narrow
+  M9 straps and kept port buffers; the IR analysis's lumped partition current
+  against the own check that spreads it over the partition's supply vias.
 
 Run ``oregano_fdb place 05`` is the first against the routed partition's
 timing views, with the re-marking of replayed buckets in the RTL; its worst
