@@ -75,6 +75,8 @@ model:
 # Every level as far as its flow goes, with the partition's hand-off views,
 # then sign-off on each level and the project's own checks. Sign-off runs
 # on both levels even when the first fails, and the target fails if either does.
+# SIGNOFF_FLAGS=--record writes both levels' figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 .DEFAULT_GOAL := all
 .PHONY: all signoff
 
@@ -82,8 +84,8 @@ all: fdb_bank-gds fdb_bank-lef fdb_bank-lib oregano_fdb
 
 signoff: all oregano_fdb-gds checks signoff/fdb_bank.feed.toml
 	status=0; \
-	signoff run signoff/fdb_bank.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/fdb_bank || status=1; \
-	signoff run signoff/oregano_fdb.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/oregano_fdb || status=1; \
+	signoff run signoff/fdb_bank.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fdb_bank || status=1; \
+	signoff run signoff/oregano_fdb.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/oregano_fdb || status=1; \
 	$(MAKE) --no-print-directory check-ir || status=1; \
 	$(MAKE) --no-print-directory check-ir-distributed || status=1; \
 	exit $$status

@@ -76,3 +76,7 @@ min = 880.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 432000.0
