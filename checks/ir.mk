@@ -38,12 +38,13 @@ IR_DISTRIBUTED = python3 checks/ir_distributed.py --lef $(BANK_LEF) --limit $(TO
 
 check-ir-distributed: $(TOP)/final.def $(BANK_LEF) signoff/oregano_fdb.bumps.toml
 	$(IR_DISTRIBUTED) --def $(TOP)/final.def --sources signoff/oregano_fdb.bumps.toml \
-		--powers $(TOP_IR)/power/instances.tsv --partition-report $(PARTITION_IR)/report.json
+		--powers $(TOP_IR)/power/instances.tsv --signoff-ir $(TOP_IR)/ir --partition-report $(PARTITION_IR)/report.json
 
 IR_DISTRIBUTED_CASES := tests/cases/ir_distributed
 
 check-selftest-ir-distributed:
 	python3 checks/expect.py $(IR_DISTRIBUTED_CASES)/cases.json --logs $(SELFTEST)/ir_distributed -- \
-		python3 checks/ir_distributed.py --lef $(IR_DISTRIBUTED_CASES)/fdb_bank.lef --limit $(TOP_IR_LIMIT_PCT) \
+		python3 checks/ir_distributed.py --lef $(IR_DISTRIBUTED_CASES)/{lef} --limit $(TOP_IR_LIMIT_PCT) \
 		--def $(IR_DISTRIBUTED_CASES)/{def} --sources $(IR_DISTRIBUTED_CASES)/{sources} \
-		--powers $(IR_DISTRIBUTED_CASES)/{powers} --partition-report $(IR_DISTRIBUTED_CASES)/{report}
+		--powers $(IR_DISTRIBUTED_CASES)/{powers} --signoff-ir $(IR_DISTRIBUTED_CASES)/{signoff_ir} \
+		--partition-report $(IR_DISTRIBUTED_CASES)/{report}

@@ -1,22 +1,31 @@
 #!/usr/bin/env python3
 """Static IR drop of the top's grid with each partition's current spread over its supply sites.
 
-The top's supply grid above M6 (the M7, M8 and M9 straps and the vias between
-them, as the routed DEF draws them) is solved as a resistor network for each
-rail. The sources are the bump points of the sign-off configuration, held at
-the ideal supply. Each partition instance draws its own sign-off run's power,
-shared equally among the V6 vias that join the top's M7 straps to its M6 supply
-pins; each of the top's own cells draws its power from the top's sign-off power
-run, at the nearest node of an M7 strap of its net. The drop below M7 inside the
-top's own cells (V1 to V6 stacks and M1/M2 rails) is left out.
+The top's supply grid from M6 up (the partition's M6 supply pins as its
+abstract draws them, the M7, M8 and M9 straps and the vias between them, as the
+routed DEF draws them) is solved as a resistor network for each rail. The
+sources are the bump points of the sign-off configuration, held at the ideal
+supply. Each of the top's own cells draws its power from the top's sign-off
+power run, at the nearest node of an M7 strap of its net.
+
+Each rail is solved twice. The first solution draws each partition's current
+as sign-off's analysis does: at one node, joined to the point of each of the
+partition's supply pins nearest the instance's centre. Its drop at every
+partition must lie within --calibration percent of sign-off's own figure for
+that instance, or the stand-in is not used. Sign-off's drop at each of the
+top's own cells, less this solution's drop at the cell's M7 node, is the drop
+below M7 (via stacks and M1/M2 rails) for that cell. The second solution spreads
+each partition's current equally over the V6 vias on its supply pins, and adds
+each cell's drop below M7 to its M7 node's drop.
 
 Sheet resistances come from the kit's extraction rules (resistance per um at
 each layer's minimum width), via resistances per cut from the kit's RC
 settings. Each partition instance's worst drop is also added to the
 partition's own sign-off drop and restated at --scale times power against
---instance-limit. Exit 0 when the worst drop of every rail is within --limit
-percent of the supply and every restatement within its limit, 1 when it is not, 2 when an input can't be read or the network
-can't be solved.
+--instance-limit, and so is the worst of the top's own cells. Exit 0 when the
+worst drop of every rail is within --limit percent of the supply and every
+restatement within its limit, 1 when it is not or the calibration misses, 2
+when an input can't be read or the network can't be solved.
 """
 
 import argparse
@@ -28,11 +37,15 @@ import sys
 
 import numpy as np
 
-# Ohms per square: extraction rules' resistance per um at minimum width times that width.
-SHEET = {"M7": 12.5095 * 0.032, "M8": 8.44656 * 0.04, "M9": 8.89465 * 0.04}
+# Ohms per square: extraction rules' resistance per um at minimum width times that width. M8 and M9 take
+# M7's value, above their own (0.338 and 0.356), so that the thick straps err high.
+SHEET = {"M6": 11.8795 * 0.032, "M7": 12.5095 * 0.032, "M8": 12.5095 * 0.032, "M9": 12.5095 * 0.032}
 # Ohms per cut.
 CUT = {"V6": 8.2, "V7": 8.2, "V8": 6.3}
+# The kit's cut classes count a long V6 bar as several cuts (0.032 x 0.288 um is eight).
+BAR_CUTS = {"V6": {160: 4, 288: 8, 416: 12, 544: 16}}
 GRID_LAYERS = ("M7", "M8", "M9")
+PIN_LAYER = "M6"
 
 
 class InputError(Exception):
@@ -123,6 +136,9 @@ def parse_via(statement, vias):
     if layers:
         rowcol = re.search(r"\+\s+ROWCOL\s+(\d+)\s+(\d+)", statement)
         cuts = int(rowcol.group(1)) * int(rowcol.group(2)) if rowcol else 1
+        size = re.search(r"\+\s+CUTSIZE\s+(\d+)\s+(\d+)", statement)
+        if size and layers.group(2) in BAR_CUTS:
+            cuts *= BAR_CUTS[layers.group(2)].get(max(int(size.group(1)), int(size.group(2))), 1)
         vias[name] = (layers.group(1), layers.group(2), layers.group(3), cuts)
         return
     rects = re.findall(r"\+\s+RECT\s+(\S+)", statement)
@@ -171,6 +187,40 @@ def lef_size(path, master):
     if not match:
         raise InputError(f"{path}: no SIZE for {master}")
     return float(match.group(1)), float(match.group(2))
+
+
+def lef_pins(path, master, net):
+    """Rectangles of one supply pin on the pin layer, in the macro's own coordinates."""
+    text = open(path).read()
+    macro = re.search(r"MACRO\s+" + re.escape(master) + r"\b(.*?)END\s+" + re.escape(master) + r"\b", text, re.S)
+    if not macro:
+        raise InputError(f"{path}: no MACRO {master}")
+    pin = re.search(r"PIN\s+" + re.escape(net) + r"\b(.*?)END\s+" + re.escape(net) + r"\b", macro.group(1), re.S)
+    if not pin:
+        raise InputError(f"{path}: {master} has no pin {net}")
+    rects = []
+    layer = None
+    for line in pin.group(1).splitlines():
+        words = line.replace(";", " ").split()
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif words[:1] == ["RECT"] and layer == PIN_LAYER:
+            x1, y1, x2, y2 = (float(word) for word in words[1:5])
+            rects.append((min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+    if not rects:
+        raise InputError(f"{path}: pin {net} of {master} has no {PIN_LAYER} shapes")
+    return rects
+
+
+def placed_rect(rect, origin, size, orient):
+    """A macro rectangle in the top's coordinates for the orientations that keep the outline."""
+    x1, y1, x2, y2 = rect
+    width, height = size
+    if orient in ("FN", "MY", "S", "R180"):
+        x1, x2 = width - x2, width - x1
+    if orient in ("FS", "MX", "S", "R180"):
+        y1, y2 = height - y2, height - y1
+    return (origin[0] + x1, origin[1] + y1, origin[0] + x2, origin[1] + y2)
 
 
 class Network:
@@ -249,14 +299,27 @@ class StrapLookup:
         return None if best is None else best[1]
 
 
-def solve_net(net, wires, via_places, vias, sources, partitions, cells, powers, partition_watts, volts):
-    straps = index_straps(wires)
+def pin_wires(partitions, pins):
+    """Each partition's supply pins as horizontal or vertical wires of the pin layer."""
+    wires = []
+    for name, (x0, y0, x1, y1) in partitions.items():
+        for rect in pins[name]:
+            a, b, c, d = rect
+            if c - a >= d - b:
+                wires.append((PIN_LAYER, d - b, a, (b + d) / 2, c, (b + d) / 2))
+            else:
+                wires.append((PIN_LAYER, c - a, (a + c) / 2, b, (a + c) / 2, d))
+    return wires
+
+
+def build_network(net, wires, via_places, vias, sources, partitions, pins, cells, powers, partition_watts, volts,
+                  lumped):
+    straps = index_straps(wires + pin_wires(partitions, pins))
     network = Network(straps)
-    m7 = StrapLookup(straps, "M7")
+    lookups = {layer: StrapLookup(straps, layer) for layer in GRID_LAYERS + (PIN_LAYER,)}
+    m7 = lookups["M7"]
     if not m7.entries:
         raise InputError(f"{net}: no M7 straps")
-
-    lookups = {layer: StrapLookup(straps, layer) for layer in GRID_LAYERS}
 
     def strap_of(layer, x, y):
         lookup = lookups[layer]
@@ -269,12 +332,32 @@ def solve_net(net, wires, via_places, vias, sources, partitions, cells, powers, 
             return None
         return index
 
-    # Vias inside the grid: M7-M8 and M8-M9.
+    # Partition loads
+    loads = {}
+
+    def add_load(node, amps):
+        loads[node] = loads.get(node, 0.0) + amps
+
+    amps = partition_watts / volts
+    centres = {}
+    if lumped:
+        # One node per partition, tied to the middle of every pin shape
+        for pname, (x0, y0, x1, y1) in partitions.items():
+            centre = network.count
+            network.count += 1
+            for index, (layer, width, vertical, fixed, low, high) in enumerate(straps):
+                if layer != PIN_LAYER:
+                    continue
+                x, y = (fixed, low) if vertical else (low, fixed)
+                if not (x0 <= x <= x1 and y0 <= y <= y1):
+                    continue
+                network.points[index][round((low + high) / 2, 4)] = centre
+            add_load(centre, amps)
+            centres[pname] = centre
+
+    # Vias between the grid's layers, and V6 sites on the partitions' pins
     grid_vias = 0
-    site_vias = {name: [] for name in partitions}
-    by_layer = {layer: [] for layer in GRID_LAYERS}
-    for index, strap in enumerate(straps):
-        by_layer[strap[0]].append(index)
+    site_nodes = {name: [] for name in partitions}
     for name, x, y in via_places:
         if name not in vias:
             raise InputError(f"via {name} has no definition")
@@ -289,12 +372,20 @@ def solve_net(net, wires, via_places, vias, sources, partitions, cells, powers, 
         elif cut == "V6":
             for pname, (x0, y0, x1, y1) in partitions.items():
                 if x0 <= x <= x1 and y0 <= y <= y1:
-                    site_vias[pname].append((x, y, CUT[cut] / cuts))
+                    pin = strap_of(PIN_LAYER, x, y)
+                    if pin is None:
+                        raise InputError(f"{net}: V6 site ({x}, {y}) of {pname} lies on no {PIN_LAYER} pin of {net}")
+                    strap = strap_of("M7", x, y)
+                    if strap is None:
+                        raise InputError(f"{net}: V6 site ({x}, {y}) of {pname} lies on no M7 strap")
+                    site = network.node(pin, x, y)
+                    network.link(site, network.node(strap, x, y), CUT[cut] / cuts)
+                    site_nodes[pname].append(site)
                     break
     if grid_vias == 0:
         raise InputError(f"{net}: no M7-M8 or M8-M9 vias")
 
-    # Sources.
+    # Sources
     fixed_nodes = set()
     for layer, x, y in sources:
         strap = strap_of(layer, x, y)
@@ -302,47 +393,43 @@ def solve_net(net, wires, via_places, vias, sources, partitions, cells, powers, 
             raise InputError(f"{net}: source ({layer}, {x}, {y}) lies on no wire of {net}")
         fixed_nodes.add(network.node(strap, x, y))
 
-    # Loads.
-    loads = {}
-
-    def add_load(node, amps):
-        loads[node] = loads.get(node, 0.0) + amps
-
-    site_nodes = {}
-    for pname, sites in site_vias.items():
+    partition_nodes = {}
+    for pname, sites in site_nodes.items():
         if not sites:
             raise InputError(f"{net}: partition {pname} has no V6 supply sites")
-        amps = partition_watts / volts
-        share = amps / len(sites)
-        entries = []
-        for x, y, ohms in sites:
-            strap = strap_of("M7", x, y)
-            if strap is None:
-                raise InputError(f"{net}: V6 site ({x}, {y}) of {pname} lies on no M7 strap")
-            node = network.node(strap, x, y)
-            add_load(node, share)
-            entries.append((node, ohms, share))
-        site_nodes[pname] = entries
+        if lumped:
+            partition_nodes[pname] = [centres[pname]]
+        else:
+            for site in sites:
+                add_load(site, amps / len(sites))
+            partition_nodes[pname] = sites
 
-    cell_nodes = []
+    # Own cell loads
+    cell_nodes = {}
     cell_amps = 0.0
+    low_end = min(straps[index][4] for fixed, index in m7.entries)
+    high_end = max(straps[index][5] for fixed, index in m7.entries)
     for name, (x, y) in cells.items():
         watts = powers.get(name, 0.0)
         if watts <= 0:
             continue
         # A cell at the die's edge lies just beyond the straps' ends: it is fed from the nearest end.
-        low_end = min(straps[index][4] for fixed, index in m7.entries)
-        high_end = max(straps[index][5] for fixed, index in m7.entries)
         along = min(max(y, low_end), high_end)
         strap = m7.nearest(x, along)
         if strap is None or abs(along - y) > 5.0:
             raise InputError(f"{net}: cell {name} at ({x}, {y}) has no M7 strap of {net} nearby")
         node = network.node(strap, straps[strap][3], along)
         add_load(node, watts / volts)
-        cell_nodes.append(node)
+        cell_nodes[name] = node
         cell_amps += watts / volts
 
     network.finish()
+    return network, fixed_nodes, loads, partition_nodes, cell_nodes, cell_amps, grid_vias
+
+
+def solve_net(net, wires, via_places, vias, sources, partitions, pins, cells, powers, partition_watts, volts, lumped):
+    network, fixed_nodes, loads, partition_nodes, cell_nodes, cell_amps, grid_vias = build_network(
+        net, wires, via_places, vias, sources, partitions, pins, cells, powers, partition_watts, volts, lumped)
     count = network.count
     edges = np.array([(a, b) for a, b, g in network.edges], dtype=np.int64)
     conductance = np.array([g for a, b, g in network.edges])
@@ -362,7 +449,8 @@ def solve_net(net, wires, via_places, vias, sources, partitions, cells, powers, 
         return result
 
     drop = solve(apply, diagonal, current, free, net)
-    # The current into the sources must equal the loads.
+
+    # The current into the sources must equal the loads
     residual = apply(drop) - current
     source_amps = -residual[~free].sum()
     total_amps = current.sum()
@@ -370,20 +458,44 @@ def solve_net(net, wires, via_places, vias, sources, partitions, cells, powers, 
         raise InputError(f"{net}: sources deliver {source_amps:.6f} A for {total_amps:.6f} A of load")
 
     partition_worst = {}
-    for pname, entries in site_nodes.items():
-        values = [drop[node] + ohms * amps for node, ohms, amps in entries]
-        partition_worst[pname] = (max(values), sum(values) / len(values))
-    cells_worst = max((drop[node] for node in cell_nodes), default=0.0)
+    for pname, nodes in partition_nodes.items():
+        values = drop[nodes]
+        partition_worst[pname] = (float(values.max()), float(values.mean()))
     return {
         "nodes": count,
         "grid_vias": grid_vias,
-        "sites": {pname: len(entries) for pname, entries in site_nodes.items()},
+        "sites": {pname: len(nodes) for pname, nodes in partition_nodes.items()},
         "amps": total_amps,
         "cell_amps": cell_amps,
         "partitions": partition_worst,
-        "cells_worst": cells_worst,
-        "worst": max([cells_worst] + [worst for worst, mean in partition_worst.values()]),
+        "cells": {name: float(drop[node]) for name, node in cell_nodes.items()},
     }
+
+
+def read_signoff_ir(folder, net, names, supply):
+    """Sign-off's worst drop and its drop at the named instances, from its log and voltage map."""
+    log = open(f"{folder}/{net}.log").read()
+    match = re.search(r"Worstcase IR drop:\s*([-+\d.eE]+)\s*V", log)
+    if not match:
+        raise InputError(f"{folder}/{net}.log: no worst-case IR drop")
+    worst = float(match.group(1))
+    drops = {}
+    with open(f"{folder}/{net}.voltage.csv") as handle:
+        header = handle.readline().strip().split(",")
+        if header[:1] != ["Instance"] or header[-1] != "Voltage":
+            raise InputError(f"{folder}/{net}.voltage.csv: unexpected header {header}")
+        for line in handle:
+            fields = line.rstrip("\n").split(",")
+            name = fields[0].replace("\\", "")
+            if name not in names:
+                continue
+            volts = float(fields[-1])
+            drop = supply - volts if net == "VDD" else volts
+            drops[name] = max(drop, drops.get(name, drop))
+    missing = [name for name in names if name not in drops]
+    if missing:
+        raise InputError(f"{folder}/{net}.voltage.csv: no voltage for {len(missing)} instances, such as {missing[0]}")
+    return worst, drops
 
 
 def solve(apply, diagonal, current, free, net, tolerance=1e-10, limit=200000):
@@ -416,13 +528,16 @@ def solve(apply, diagonal, current, free, net, tolerance=1e-10, limit=200000):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--def", dest="def_file", required=True, help="the top's routed DEF")
-    parser.add_argument("--lef", required=True, help="the partition's abstract, for its size")
+    parser.add_argument("--lef", required=True, help="the partition's abstract, for its size and supply pins")
     parser.add_argument("--master", default="fdb_bank")
     parser.add_argument("--sources", required=True, help="sign-off configuration with [power.sources]")
     parser.add_argument("--powers", required=True, help="instances.tsv of the top's sign-off power run")
+    parser.add_argument("--signoff-ir", required=True, help="ir folder of the top's sign-off run (logs, voltage maps)")
     parser.add_argument("--partition-report", required=True, help="report.json of the partition's sign-off run")
     parser.add_argument("--supply", type=float, default=0.7)
     parser.add_argument("--limit", type=float, required=True, help="the top's share, percent of the supply")
+    parser.add_argument("--calibration", type=float, default=10.0,
+                        help="percent by which the centre-drawn solution may differ from sign-off at a partition")
     parser.add_argument("--scale", type=float, default=1.25, help="peak power over the workload's")
     parser.add_argument("--instance-limit", type=float, default=3.0,
                         help="percent of the supply for the top's and partition's drops together at peak")
@@ -439,16 +554,19 @@ def main():
         if report.get("verdict") not in ("PASS",):
             raise InputError(f"{args.partition_report}: the partition's run did not pass ({report.get('verdict')})")
         width, height = lef_size(args.lef, args.master)
+        pin_rects = {net: lef_pins(args.lef, args.master, net) for net in ("VDD", "VSS")}
         sources = read_sources(args.sources)
         powers = read_powers(args.powers)
         components, vias, wires, via_places = parse_def(args.def_file, ("VDD", "VSS"))
         partitions = {}
+        placements = {}
         cells = {}
         for name, (master, x, y, orient) in components.items():
             if master == args.master:
-                if orient in ("R90", "R270", "MXR90", "MYR90"):
+                if orient in ("R90", "R270", "MXR90", "MYR90", "E", "W", "FE", "FW"):
                     raise InputError(f"{name}: turned partitions are not handled")
                 partitions[name] = (x, y, x + width, y + height)
+                placements[name] = ((x, y), orient)
             else:
                 cells[name] = (x, y)
         if not partitions:
@@ -457,16 +575,55 @@ def main():
         if len(missing) > 0.01 * len(cells):
             raise InputError(f"{len(missing)} of {len(cells)} cells have no power in {args.powers}")
         print(f"inputs: {len(partitions)} partitions at {partition_mw:.3f} mW each, {len(cells)} other instances, "
-              f"{sum(powers.get(name, 0.0) for name in cells) * 1e3:.3f} mW in them")
+              f"{sum(powers.get(name, 0.0) for name in cells) * 1e3:.3f} mW in them; "
+              + ", ".join(f"{len(rects)} {PIN_LAYER} {net} pin shapes" for net, rects in pin_rects.items())
+              + f" a partition")
         failed = False
         for net in ("VDD", "VSS"):
-            result = solve_net(net, wires[net], via_places[net], vias, sources[net], partitions, cells, powers,
-                               partition_mw * 1e-3, args.supply)
-            worst_pct = 100.0 * result["worst"] / args.supply
-            print(f"{net}: {result['nodes']} nodes, {result['grid_vias']} grid vias, "
-                  f"{min(result['sites'].values())} to {max(result['sites'].values())} sites a partition, "
-                  f"{result['amps']:.4f} A")
-            for pname, (worst, mean) in sorted(result["partitions"].items()):
+            pins = {name: [placed_rect(rect, origin, (width, height), orient) for rect in pin_rects[net]]
+                    for name, (origin, orient) in placements.items()}
+            common = (net, wires[net], via_places[net], vias, sources[net], partitions, pins, cells, powers,
+                      partition_mw * 1e-3, args.supply)
+            centred = solve_net(*common, lumped=True)
+            spread = solve_net(*common, lumped=False)
+            signoff_worst, signoff_drops = read_signoff_ir(args.signoff_ir, net,
+                                                           set(partitions) | set(centred["cells"]), args.supply)
+            print(f"{net}: {spread['nodes']} nodes, {spread['grid_vias']} grid vias, "
+                  f"{min(spread['sites'].values())} to {max(spread['sites'].values())} V6 sites a partition, "
+                  f"{spread['amps']:.4f} A")
+
+            # CALIBRATION
+            worst_centred = max([worst for worst, mean in centred["partitions"].values()] + list(centred["cells"].values()))
+            calibration_failed = False
+            for pname, (worst, mean) in sorted(centred["partitions"].items()):
+                reference = signoff_drops[pname]
+                error = 100.0 * (worst - reference) / reference if reference > 0 else math.inf
+                miss = abs(error) > args.calibration
+                calibration_failed |= miss
+                print(f"  calibration {pname}: drawn at its centre {worst * 1e3:.2f} mV, sign-off "
+                      f"{reference * 1e3:.2f} mV ({error:+.1f}%){' FAIL' if miss else ''}")
+            error = 100.0 * (worst_centred - signoff_worst) / signoff_worst if signoff_worst > 0 else math.inf
+            miss = abs(error) > args.calibration
+            calibration_failed |= miss
+            print(f"  calibration worst: {worst_centred * 1e3:.2f} mV, sign-off {signoff_worst * 1e3:.2f} mV "
+                  f"({error:+.1f}%){' FAIL' if miss else ''}")
+            if calibration_failed:
+                failed = True
+                print(f"FAIL {net}: the centre-drawn solution misses sign-off's by more than {args.calibration}%")
+                continue
+
+            # DROP BELOW M7
+            below = {}
+            for name, m7_drop in centred["cells"].items():
+                below[name] = max(0.0, signoff_drops[name] - m7_drop)
+            deepest = max(below, key=below.get)
+            spine = [value for name, value in below.items()
+                     if centred["cells"][name] - spread["cells"][name] < 0.5e-3]
+            print(f"  below M7, sign-off's map less the centre-drawn M7 drop: worst {below[deepest] * 1e3:.2f} mV "
+                  f"at {deepest}; {max(spine, default=0.0) * 1e3:.2f} mV where drawing at the centres adds under 0.5 mV")
+
+            # SPREAD CURRENT
+            for pname, (worst, mean) in sorted(spread["partitions"].items()):
                 restated = args.scale * (100 * worst / args.supply + partition_pct)
                 over = restated > args.instance_limit
                 failed |= over
@@ -474,11 +631,22 @@ def main():
                       f"mean {mean * 1e3:.2f} mV; with the partition's own {partition_pct:.3f}% at "
                       f"{args.scale} x power: {restated:.3f}% against {args.instance_limit}%"
                       f"{' FAIL' if over else ''}")
-            print(f"  own cells: worst {result['cells_worst'] * 1e3:.2f} mV "
-                  f"({100 * result['cells_worst'] / args.supply:.3f}%)")
+            totals = {name: spread["cells"][name] + below[name] for name in spread["cells"]}
+            worst_cell = max(totals, key=totals.get) if totals else None
+            cells_worst = totals[worst_cell] if totals else 0.0
+            restated = args.scale * 100 * cells_worst / args.supply
+            over = restated > args.instance_limit
+            failed |= over
+            if totals:
+                print(f"  own cells: worst {cells_worst * 1e3:.2f} mV ({100 * cells_worst / args.supply:.3f}%) at "
+                      f"{worst_cell}, {spread['cells'][worst_cell] * 1e3:.2f} mV at M7 and {below[worst_cell] * 1e3:.2f} "
+                      f"mV below; at {args.scale} x power: {restated:.3f}% against {args.instance_limit}%"
+                      f"{' FAIL' if over else ''}")
+            worst = max([cells_worst] + [value for value, mean in spread["partitions"].values()])
+            worst_pct = 100.0 * worst / args.supply
             verdict = "PASS" if worst_pct <= args.limit else "FAIL"
             failed |= verdict == "FAIL"
-            print(f"{verdict} {net}: worst {result['worst'] * 1e3:.2f} mV = {worst_pct:.3f}% against {args.limit}%")
+            print(f"{verdict} {net}: worst {worst * 1e3:.2f} mV = {worst_pct:.3f}% against {args.limit}%")
     except (InputError, OSError, ValueError, json.JSONDecodeError) as error:
         print(f"ERROR {error}")
         return 2
