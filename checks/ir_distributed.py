@@ -613,14 +613,23 @@ def main():
                 continue
 
             # DROP BELOW M7
+            # Near a partition's centre the calibration error of the lumped drop is larger than the drop below
+            # M7, so there a cell takes at least the worst figure found away from the centres.
             below = {}
             for name, m7_drop in centred["cells"].items():
                 below[name] = max(0.0, signoff_drops[name] - m7_drop)
-            deepest = max(below, key=below.get)
-            spine = [value for name, value in below.items()
-                     if centred["cells"][name] - spread["cells"][name] < 0.5e-3]
-            print(f"  below M7, sign-off's map less the centre-drawn M7 drop: worst {below[deepest] * 1e3:.2f} mV "
-                  f"at {deepest}; {max(spine, default=0.0) * 1e3:.2f} mV where drawing at the centres adds under 0.5 mV")
+            clear = {name for name in below if centred["cells"][name] - spread["cells"][name] < 0.5e-3}
+            spine_worst = max((below[name] for name in clear), default=0.0)
+            near = 0
+            for name in below:
+                if name not in clear:
+                    below[name] = max(below[name], spine_worst)
+                    near += 1
+            deepest = max(below, key=below.get) if below else None
+            if deepest is not None:
+                print(f"  below M7, sign-off's map less the centre-drawn M7 drop: worst {spine_worst * 1e3:.2f} mV "
+                      f"over {len(clear)} cells where drawing at the centres adds under 0.5 mV, also given to the "
+                      f"other {near}; worst {below[deepest] * 1e3:.2f} mV at {deepest}")
 
             # SPREAD CURRENT
             for pname, (worst, mean) in sorted(spread["partitions"].items()):
