@@ -14,7 +14,7 @@ We build it in ASAP7 at full size as two levels. The bank partition
 ``fdb_bank`` holds 13 SRAMs and is placed eight times. The top
 ``oregano_fdb`` holds the eight instances, its own logic in a central spine,
 and the power grid from the bumps down to the partitions. That is 104 SRAMs
-and about 300,000 placed cells.
+and about 300,000 placed cells (305,167 as routed, see Cell count).
 
 RTL freeze is declared at the RTL of commit 2e5e491: the whole sign-off runs
 of both levels call for no further RTL change, and what they leave open lies in
@@ -706,6 +706,66 @@ column, which allows spine widths of 50, 150 or 250 um for two 280 um columns;
 spine is 150 um. The height follows from four partition rows on the 150 um row
 pitch. The top's outline is fixed at 720 x 600 um.
 
+Cell count
+----------
+
+The plan was about 34,000 cells for a partition and about 32,000 for the top's
+own logic, about 300,000 placed cells in all. With 16 ways per bucket, the top
+of its range, the routed layout of commit f8b1237 measures the following.
+Placed counts are sign-off's: every standard cell with the clock tree, scan,
+hold, repair and port buffers, without fill, taps and macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Plan
+     - Synthesized
+     - Placed
+     - Flops
+   * - ``fdb_bank``, one instance
+     - 34,000
+     - 20,951
+     - 28,688
+     - 5,965
+   * - ``fdb_bank``, eight instances
+     - 272,000
+     - 167,608
+     - 229,504
+     - 47,720
+   * - ``oregano_fdb``, own logic
+     - 32,000
+     - 52,981
+     - 75,663
+     - 16,133
+   * - total
+     - 304,000
+     - 220,589
+     - 305,167
+     - 63,853
+
+The placed total lies within 2% of the plan, but the two levels miss it in
+opposite directions.
+
+- The partition has the planned flops (5,965 against about 6,000), but about
+  15,000 other cells at synthesis against the planned 28,000. The mapper uses
+  wide complex gates: 5,292 of them are AO, OA, AOI and OAI cells, among them
+  1,426 of the eight-input AO332 and OA332. The average cell is 0.158 um2,
+  not 0.14, so the cell area (4,537 um2) came within 5% of the planned 4,760
+  while the count did not. Layout adds 8,146 cells (28% of the placed count),
+  mostly hold buffers (4,600) and rebuffering (2,114).
+- The top's own logic has 16,133 flops, where the first plan's 18 scan
+  chains held at most 7,200. The sequencer (5,096, its 16-entry queue alone 1,952), the ring node's
+  three crossing FIFOs (3,191), the two merges (3,478), the mirror checker
+  (1,083) and the two dispatches (1,987) hold most of them. Per flop the top is
+  no denser than the partition (2.3 other cells a flop against 2.5). Layout
+  adds 23,524 cells (31%), most of them buffers on the spine's long nets
+  (about 12,000), hold buffers (6,800) and the clock tree (1,388).
+
+The taps add 5,883 cells to a partition and 11,116 to the top, 363,347 cells
+with them. Nothing was added or removed to reach a size.
+
 Power grid
 ==========
 
@@ -764,6 +824,130 @@ Sign-off measures each level at the workload's power against its share. The
 partition's own drop is measured with its supply fed at the top's M7 to M6 via
 sites over one instance, not over its whole pins, and our script restates both
 levels at 1.25 times peak for every instance.
+
+IR at sign-off
+--------------
+
+The partition's abstract gives each rail 26 pin shapes on M6, one for each of
+its straps, 277.83 x 0.288 um (x = 1.08 to 278.91 um). Sign-off's IR analysis
+of the top ties an instance's supply to the middle of each of its pin shapes,
+so it draws the instance's whole current (132 mA at the workload) into the
+top's grid along one line across the instance's centre. The current map of the
+top's whole run shows this. On every M6 pin of ``u_bank_a0`` the VSS current
+enters only at x = 145.005 um, and the V6 vias within 3 um of that line carry
+95.6 of the 133.6 mA that the instance's V6 vias carry (86.5 mA on VDD). The
+partition draws its current through all of its 1,430 VDD and 1,456 VSS vias,
+and its own run is fed at exactly those sites. The analysis therefore reads
+VSS 31.1 mV (4.45%) and VDD 15.2 mV (2.17%) at the instance centres, above the
+top's 1.6% share. Split pin shapes in the abstract would only give the
+analysis more points to tie together, not the cells' own distribution, so the
+abstract keeps the drawn straps. The item stays open as a limit of the
+analysis.
+
+We check the top's share with our own solver of the routed grid from the
+partitions' M6 pins up to the bumps (``make check-ir-distributed``), with the
+kit's sheet and via resistances. It counts a V6 bar of 0.032 x 0.288 um as
+eight cuts, as the kit's cut classes do, and gives M8 and M9 the sheet
+resistance of M7, above their own. It solves each rail twice.
+
+- Drawn as the analysis draws it, each partition's current at one node tied
+  to the middle of every pin shape, the solver must come within 10% of the
+  analysis at every instance. It reads +2.5 to +3.2% (VSS) and +4.7 to +5.9%
+  (VDD).
+- With each partition's current spread equally over its V6 vias, it gives the
+  top's drop at each instance. For the top's own cells it adds the drop below
+  M7 (via stacks and M1/M2 rails), which it takes from the analysis' voltage
+  map: the analysis' drop at each cell less the solver's M7 drop at the same
+  cell in the first solution. Near a partition's centre, where drawing the
+  current there adds 0.5 mV or more, the calibration error is larger than the
+  drop below M7, so those cells take at least the worst figure found away from
+  the centres (3.98 mV on VDD, 2.00 mV on VSS).
+
+The table restates both levels at 1.25 times peak power. The partition's own
+drop is its worse rail, 0.405% (VSS), added to both rails. Sources: the top's
+and the partition's whole sign-off runs on the layout of commit f8b1237, and
+``make check-ir-distributed`` on them.
+
+.. list-table:: Static IR drop per rail
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Instance
+     - VDD, top
+     - VDD at 1.25 x
+     - VSS, top
+     - VSS at 1.25 x
+     - Limit at workload
+     - Limit at 1.25 x
+   * - ``u_bank_a0``
+     - 0.862%
+     - 1.584%
+     - 0.754%
+     - 1.449%
+     - 1.6% (top)
+     - 3%
+   * - ``u_bank_a1``
+     - 0.828%
+     - 1.541%
+     - 0.753%
+     - 1.448%
+     - 1.6% (top)
+     - 3%
+   * - ``u_bank_a2``
+     - 0.837%
+     - 1.552%
+     - 0.754%
+     - 1.448%
+     - 1.6% (top)
+     - 3%
+   * - ``u_bank_a3``
+     - 0.828%
+     - 1.542%
+     - 0.754%
+     - 1.448%
+     - 1.6% (top)
+     - 3%
+   * - ``u_bank_b0``
+     - 0.845%
+     - 1.563%
+     - 0.755%
+     - 1.450%
+     - 1.6% (top)
+     - 3%
+   * - ``u_bank_b1``
+     - 0.828%
+     - 1.541%
+     - 0.754%
+     - 1.448%
+     - 1.6% (top)
+     - 3%
+   * - ``u_bank_b2``
+     - 0.835%
+     - 1.550%
+     - 0.755%
+     - 1.450%
+     - 1.6% (top)
+     - 3%
+   * - ``u_bank_b3``
+     - 0.828%
+     - 1.541%
+     - 0.755%
+     - 1.450%
+     - 1.6% (top)
+     - 3%
+   * - top's own cells
+     - 1.480%
+     - 1.850%
+     - 0.867%
+     - 1.084%
+     - 1.6%
+     - 3%
+
+The top's own cells on VDD are the closest to their share. The worst is a
+port hold buffer at the west edge of the die (x = 0.3 um), west of the first
+VDD bump column, with 6.8 mV on M7 and 3.5 mV below it. The solver leaves out
+electromigration, and the partition's own drop is taken from its run at one
+instance's feed, not from a run of all eight together.
 
 Power estimate
 --------------
@@ -882,37 +1066,13 @@ reset simulation in which no control output is unknown, utilization, channel
 width, SLVT share, pin sides and order, and IR drop restated at 1.25 times
 peak for every instance.
 
-Results so far
---------------
+Results
+-------
 
-The partition has been through sign-off's layout, decks and timing checks. The
-top has been placed only. Each figure names its run; the table of runs is kept
-under runs/.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Run
-     - Result
-   * - partition synthesis
-     - about 21,000 cells, 5,965 flops
-   * - partition sign-off, layout and timing checks (commit c8f9843)
-     - setup +4.8 ps at SS, hold +13.9 ps at FF, both modes; port registers
-       within 11.9 ps of their mean; DRC and LVS pass; utilization 60.0%;
-       92.7 mW
-   * - partition sign-off, ir, with a strap pair at each end of every pin
-       channel (commit 66e68b2)
-     - VDD 0.37% and VSS 0.40% against the 0.8% share, fed at the
-       partition's own M6 pins
-   * - top synthesis, partitions as blocks
-     - about 53,000 cells, 16,133 flops
-   * - top placement against the routed partition views (commit c8f9843)
-     - WNS +4.7 ps with ideal clocks, from the flow's report
-   * - sign-off bench, ``+test=workload``
-     - served 947.8 Gb/s, latency 13 cycles
-   * - sign-off bench, all ten runs
-     - pass
-
-The top's clock tree, routing, fast corner, ``shift`` mode and IR drop from the
-bumps have not been measured yet.
+The figures of the release run, a whole ``make signoff`` of both levels from
+a clean checkout of commit 1bd59c1 (layout of commit f8b1237), are kept in the
+README's table of targets, and the run itself in ``runs/``. The partition
+gives SIGNOFF PASS. The top meets every target that sign-off judges except
+the IR item described in IR at sign-off, which our own check closes. The
+partition's utilization target is not met: 60.0% against 62%, because the
+SRAM row and its pin channels set the width (see Partition).
