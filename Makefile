@@ -72,7 +72,7 @@ model:
 	$(MAKE) -C model
 
 # WHOLE BUILD AND SIGN-OFF
-# Every level as far as its flow goes, with the partition's hand-off views,
+# Every level as far as its flow goes, with both levels' hand-off views,
 # then sign-off on each level and the project's own checks. Sign-off runs
 # on both levels even when the first fails, and the target fails if either does.
 # SIGNOFF_FLAGS=--record writes both levels' figures to runs/signoff.csv.
@@ -80,7 +80,7 @@ SIGNOFF_FLAGS ?=
 .DEFAULT_GOAL := all
 .PHONY: all signoff
 
-all: fdb_bank-gds fdb_bank-lef fdb_bank-lib oregano_fdb
+all: fdb_bank-gds fdb_bank-lef fdb_bank-lib oregano_fdb handoff
 
 signoff: all oregano_fdb-gds checks signoff/fdb_bank.feed.toml
 	status=0; \
@@ -88,4 +88,5 @@ signoff: all oregano_fdb-gds checks signoff/fdb_bank.feed.toml
 	signoff run signoff/oregano_fdb.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/oregano_fdb || status=1; \
 	$(MAKE) --no-print-directory check-ir || status=1; \
 	$(MAKE) --no-print-directory check-ir-distributed || status=1; \
+	$(MAKE) --no-print-directory check-handoff || status=1; \
 	exit $$status

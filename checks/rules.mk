@@ -4,6 +4,7 @@
 include tools/checks.mk
 include checks/flat.mk
 include checks/ir.mk
+include checks/handoff.mk
 
 CHECKS := $(BUILD)/checks
 CHECK_STAGE ?= 6_place
@@ -83,7 +84,7 @@ check-scan-oregano_fdb: $(SCAN_TOP)/chains.txt $(SCAN_BANK)/chains.txt
 SELFTEST := $(CHECKS)/selftest
 
 check-selftest: check-selftest-floorplan check-selftest-reset check-selftest-scan check-selftest-gate \
-	check-selftest-flat check-selftest-ir check-selftest-ir-distributed
+	check-selftest-flat check-selftest-ir check-selftest-ir-distributed check-selftest-handoff
 
 check-selftest-floorplan:
 	python3 tests/cases/floorplan/make_cases.py $(SELFTEST)/floorplan

@@ -1,0 +1,55 @@
+source $::env(FLOW_SETUP)
+
+set stage $::env(STAGE)
+set view_file $::env(VIEW_FILE)
+set rules $platform_dir/rcx_patterns.rules
+
+# Hand-off views come from a routed stage, so the clock tree is always built.
+set ::clock_tree_built 1
+
+switch $::env(VIEW) {
+  lef {
+    # ABSTRACT
+    read_db $results/$stage.odb
+    write_abstract_lef -bloat_occupied_layers $view_file
+  }
+  lib {
+    # TIMING VIEW
+    # The port drivers are left out of the constraints, as in the partition's
+    # views, because the model would count the clock port's driver into every
+    # arc. The level above gives its own drivers.
+    set corner $::env(CORNER)
+    rename set_driving_cell set_driving_cell_in_sdc
+    proc set_driving_cell {args} {}
+    read_stage $stage $corner
+    rename set_driving_cell {}
+    rename set_driving_cell_in_sdc set_driving_cell
+    set_wire_rc -clock -layer M5
+    extract_parasitics -for_timing -ext_model_file $rules
+    write_timing_model -library_name ${design}_$corner $view_file
+  }
+  spef {
+    # PARASITICS
+    # The platform's one set of extraction rules serves every corner, and the
+    # session holds only the libraries of the corner named.
+    read_stage $stage $::env(CORNER)
+    extract_parasitics -ext_model_file $rules
+    write_spef $view_file
+  }
+  sdc {
+    # CONSTRAINTS
+    # Port delays are placed against the mean clock arrival of this layout,
+    # which needs the built clock tree.
+    if {$::env(MODE) eq "shift"} {
+      set sdc_file $shift_sdc_file
+    } elseif {$::env(MODE) ne "func"} {
+      error "unknown mode $::env(MODE)"
+    }
+    read_stage $stage
+    set_propagated_clock [all_clocks]
+    write_sdc -no_timestamp $view_file
+  }
+  default {
+    error "unknown view $::env(VIEW)"
+  }
+}
