@@ -779,17 +779,78 @@ sees. Measured from its pin edge, every instance has VDD columns at 35, 135 and
 235 um and VSS columns at 85, 185 and 285 um. The rows are 150 um apart, three
 bump pitches, so every row of instances sees the same bump rows.
 
-- The top has four M9 straps, 2 um wide and 4.08 um apart, under every bump
-  column, all beneath the 16 um pad (M9 allows no wider shape, and the grid
-  generator drops a strap closer than its own width to another). M8 straps
-  1.5 um wide run across, one of each rail every 5 um, and M7 straps 0.288 um
-  wide, one of each rail every 5 um, go down to the partitions' M6 pins and
-  the spine's rails. Every strap pitch divides the 100 um period of the bump map, and the
-  pattern is mirror-symmetric about x = 360, so one partition grid fits every
-  instance.
-- The partition has M1 and M2 rails and M5 and M6 straps, with its supply pins
-  on M6. Over the SRAM row the M5 straps land on the SRAMs' M4 supply pins and
-  leave tracks for the buses.
+Straps and vias
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 12 12 54
+
+   * - Level
+     - Layer
+     - Direction
+     - Width
+     - Pitch and placement
+   * - partition
+     - M1, M2
+     - horizontal
+     - 0.018 um
+     - rails on every row
+   * - partition
+     - M5
+     - vertical
+     - 0.12 um
+     - a VDD and VSS pair every 5.4 um, 0.072 um apart, and a pair near each
+       end of every SRAM pin channel; over the SRAMs they land on the SRAMs'
+       M4 supply pins
+   * - partition
+     - M6
+     - horizontal
+     - 0.288 um
+     - a pair every 5.4 um, 0.096 um apart, 26 of each rail, from x = 1.08 to
+       278.91 um; these are the partition's supply pins
+   * - top
+     - M1, M2
+     - horizontal
+     - 0.018 um
+     - rails on every row of the spine and channels
+   * - top
+     - M7
+     - vertical
+     - 0.288 um
+     - one strap of each rail every 5 um, 2.5 um apart, VDD on the spine's
+       centre line x = 360 um; they cross the partitions and reach their M6 pins
+   * - top
+     - M8
+     - horizontal
+     - 1.5 um
+     - one strap of each rail every 5 um, 2.5 um apart
+   * - top
+     - M9
+     - vertical
+     - 2 um
+     - four straps 4.08 um apart under every bump column (100 um period per
+       rail), all beneath the 16 um pad; M9 allows no wider shape, and the grid
+       generator drops a strap closer than its own width to another
+
+Every strap pitch divides the 100 um period of the bump map, and the pattern
+is mirror-symmetric about x = 360 um, so one partition grid fits every
+instance. The floorplan stops if a bump column lacks one of its M9 straps.
+
+- The stacked vias from M2 to M7 and the V6 vias onto the partitions' pins use
+  a cut pitch of 0.078 um, and the M8 to M9 vias 0.114 um, as the spacing rules
+  of V6 and V8 need. A V6 site is four bars of 0.032 x 0.288 um, which the
+  kit's cut classes count as 32 cuts.
+- Between the levels, the top's M7 straps cross each partition's M6 pins at
+  1,430 VDD and 1,456 VSS via sites. They lie at the same place in every
+  instance's own coordinates, because the bump map and the strap pattern are
+  mirror-symmetric and the rows stand three bump pitches apart.
+- The partition's own sign-off run is fed at exactly those sites
+  (``signoff/fdb_bank.feed.toml``, written from the top's floorplan), not over
+  its whole pins.
+- The top's sign-off run is fed at the bumps: five points along each of the
+  four straps under every pad, 1,680 VDD and 1,920 VSS points, held at the
+  supply (``signoff/oregano_fdb.bumps.toml``, written by the flow's bump map).
 
 IR budget
 ---------
