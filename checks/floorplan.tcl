@@ -222,7 +222,8 @@ proc order_faults {names coordinate direction} {
     set box [$bterm getBBox]
     set value [expr {$coordinate eq "x" ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
     if {$last ne "" && ($direction > 0 ? $value <= $last : $value >= $last)} {
-      lappend faults "$name is not [expr {$coordinate eq "x" ? "east" : ($direction > 0 ? "north" : "south")}] of $last_name"
+      set word [expr {$coordinate eq "x" ? ($direction > 0 ? "east" : "west") : ($direction > 0 ? "north" : "south")}]
+      lappend faults "$name is not $word of $last_name"
     }
     set last $value
     set last_name $name
@@ -280,6 +281,124 @@ if {[llength $order_faults]} {
   fail pin_order "[llength $order_faults] faults: [join [lrange $order_faults 0 9] {, }]"
 } else {
   pass pin_order $order_text
+}
+
+# DOCUMENTED PIN TABLE
+# The integration notes give every top pin's edge, layer and offset in a table
+# generated from the routed layout. Offsets must match within 0.01 um, under a
+# third of the closest pin step (0.036 um on the west edge), so that a pin moved
+# by even one track fails.
+if {!$partition} {
+  set documented [environment CHECK_PIN_DOC doc/pin_table.rst]
+  set tolerance 0.01
+  set columns {Edge Window Pins Layers {Offset (um)}}
+  set rows {}
+  set table_faults {}
+  if {![file readable $documented]} {
+    lappend table_faults "no table at $documented"
+  } else {
+    set channel [open $documented]
+    set row_cells {}
+    foreach line [split [read $channel] \n] {
+      if {[regexp {^\s+\* - (.*)$} $line -> cell]} {
+        if {[llength $row_cells]} {
+          lappend rows $row_cells
+        }
+        set row_cells [list [string trim $cell]]
+      } elseif {[regexp {^\s+- (.*)$} $line -> cell] && [llength $row_cells]} {
+        lappend row_cells [string trim $cell]
+      }
+    }
+    close $channel
+    if {[llength $row_cells]} {
+      lappend rows $row_cells
+    }
+    if {[llength $rows] < 2} {
+      lappend table_faults "$documented holds no rows"
+    } elseif {[lindex $rows 0] ne $columns} {
+      lappend table_faults "$documented has the columns [join [lindex $rows 0] {, }], not [join $columns {, }]"
+    }
+  }
+  if {[llength $table_faults]} {
+    set rows {}
+  }
+
+  set edge_names {west {} south {} east {} north {}}
+  set edge_offsets {}
+  set table_pins {}
+  foreach row [lrange $rows 1 end] {
+    lassign $row edge window pins layers offsets
+    set label [string map {`` {}} $pins]
+    if {[llength $row] != 5 || ![dict exists $edge_names $edge]
+        || ![regexp {^(-?[0-9.]+)(?: to (-?[0-9.]+))?$} $offsets -> first last]} {
+      lappend table_faults "row '[join $row {, }]' is not 'edge, window, pins, layers, offsets'"
+      continue
+    }
+    if {$last eq ""} {
+      set last $first
+    }
+    if {[regexp {^(.+)\[(\d+):(\d+)\]$} $label -> port from to]} {
+      set names [port_bits $port $from:$to]
+    } else {
+      set names [list $label]
+    }
+    set axis [expr {$edge in {west east} ? "y" : "x"}]
+    set layers [split $layers /]
+
+    set index 0
+    foreach name $names {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        lappend table_faults "$name is in the table but not in the design"
+        continue
+      }
+      if {[dict exists $table_pins $name]} {
+        lappend table_faults "$name is in the table twice"
+      }
+      dict set table_pins $name 1
+      dict lappend edge_names $edge $name
+      if {$edge ni [pin_edges $bterm]} {
+        lappend table_faults "$name is not on the $edge edge"
+      }
+      set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+      set layer [[$box getTechLayer] getName]
+      set wanted [lindex $layers [expr {$index % [llength $layers]}]]
+      if {$layer ne $wanted} {
+        lappend table_faults "$name is on $layer, documented $wanted"
+      }
+      set box [$bterm getBBox]
+      set offset [expr {($axis eq "x" ? [$box xMin] + [$box xMax] : [$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      if {$index == 0 && abs($offset - $first) > $tolerance} {
+        lappend table_faults [format "%s starts at %.3f um, documented %.3f um" $label $offset $first]
+      }
+      if {$index > 0 && $index == [llength $names] - 1 && abs($offset - $last) > $tolerance} {
+        lappend table_faults [format "%s ends at %.3f um, documented %.3f um" $label $offset $last]
+      }
+      incr index
+    }
+    dict lappend edge_offsets $edge $first $last
+  }
+
+  # Order along an edge runs the way its documented offsets run.
+  dict for {edge offsets} $edge_offsets {
+    set direction [expr {[lindex $offsets end] - [lindex $offsets 0]}]
+    if {$direction != 0} {
+      lappend table_faults {*}[order_faults [dict get $edge_names $edge] [expr {$edge in {west east} ? "y" : "x"}] $direction]
+    }
+  }
+  if {[llength $rows]} {
+    foreach name $signal_ports {
+      if {![dict exists $table_pins $name]} {
+        lappend table_faults "$name is not in the table"
+      }
+    }
+  }
+
+  if {[llength $table_faults]} {
+    fail pin_table "[llength $table_faults] faults against $documented: [join [lrange $table_faults 0 9] {, }]"
+  } else {
+    pass pin_table "[dict size $table_pins] pins as in the [expr {[llength $rows] - 1}] rows of $documented (edge, layer, order, and first and last offsets within $tolerance um)"
+  }
 }
 
 # MACRO ORIENTATION

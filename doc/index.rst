@@ -9,14 +9,15 @@ fixed latency of 13 cycles.
 
 - The `Specification <specification.rst>`_ covers the table, ECC, hash,
   pipeline, update protocol, resets, clocks, floorplan, power grid, test,
-  sign-off and the results measured so far.
+  sign-off, the cell count and the results of the release run.
 - `Interfaces <interface.rst>`_ gives the ports of both levels, the formats,
   the register ring, host commands, registers and the change log, and the
   outcome wherever requests meet.
 - `Update protocol model <protocol_model.rst>`_ describes the model checking of
   the update protocol.
-- The `Integration notes <integration.rst>`_ cover the west-edge abutment, pin
-  order, clocks, bump map, scan and the views delivered.
+- The `Integration notes <integration.rst>`_ cover the pins and their order,
+  clocks and their insertion delay, resets, port budgets, scan, bumps and power
+  per rail, the SRAM model, what was not checked and the views delivered.
 - The `Design review <design_review.rst>`_ lists the review findings and the
   faults found by the protocol models, their fixes, and the checks that cover
   them with what those checks have shown.

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import json
+import subprocess
 import sys
 from pathlib import Path
 
@@ -12,6 +13,7 @@ BANK_WIDTH = 290.0
 BANK_HEIGHT = 140.0
 BANK_CHAINS = 2
 PIN_TABLE = Path("flow/oregano_fdb/pin_order.txt")
+PIN_DOC_SCRIPT = Path("doc/pin_table.py")
 
 
 def dbu(value):
@@ -180,15 +182,17 @@ def top():
     outputs = ("res_", "ring_out", "scan_out")
     west_y = 450.0
     south_x = 300.0
+    placed = 0
     for edge, window, layers, port, bits in pin_table():
         for name in table_bits(port, bits, scan_ports):
             direction = "OUTPUT" if name.startswith(outputs) else "INPUT"
             if edge == "west":
-                layout.pin(name, direction, 0.0, west_y)
+                layout.pin(name, direction, 0.0, west_y, ("M4", "M6")[placed % 2])
                 west_y -= 0.4
             else:
                 layout.pin(name, direction, south_x, 0.0, "M5")
                 south_x += 0.24
+            placed += 1
 
     for index, bank in enumerate(banks):
         for chain in range(BANK_CHAINS):
@@ -314,6 +318,18 @@ def cases():
         first, second = layout.pins["req_dst_data[3]"], layout.pins["req_dst_data[4]"]
         first[3], second[3] = second[3], first[3]
 
+    def south_pins_swapped(layout):
+        first, second = layout.pins["ring_out_data[3]"], layout.pins["ring_out_data[2]"]
+        first[2], second[2] = second[2], first[2]
+
+    def west_pin_layer(layout):
+        layout.pins["req_src_data[10]"][1] = "M6"
+
+    def south_pins_shifted(layout):
+        for entry in layout.pins.values():
+            if entry[3] == 0.0:
+                entry[2] += 1.0
+
     def cell_near_bank(layout):
         layout.cell("halo_buffer", "BUFx2_ASAP7_75t_R", 296.0, 200.07)
 
@@ -343,6 +359,13 @@ def cases():
         ("bank_orientation", "oregano_fdb", bank_orientation, "FAIL macro_orientation: u_bank_b1 is MY, its column needs R0"),
         ("ring_pin_west", "oregano_fdb", ring_pin_west, "FAIL pin_sides: .*ring_in_valid is on west edge, not south"),
         ("top_pin_order", "oregano_fdb", west_pins_swapped, "FAIL pin_order: .*req_dst_data\\[3\\] is not south of req_dst_data\\[4\\]"),
+        ("documented_order", "oregano_fdb", south_pins_swapped,
+         "FAIL pin_table: .*ring_out_data\\[2\\] is not east of ring_out_data\\[3\\]"),
+        ("documented_layer", "oregano_fdb", west_pin_layer,
+         "FAIL pin_table: .*req_src_data\\[10\\] is on M6, documented M4"),
+        ("documented_offset", "oregano_fdb", south_pins_shifted,
+         "FAIL pin_table: .*scan_in\\[0:17\\] starts at 301.000 um, documented 300.000 um"),
+        ("missing_documented_table", "oregano_fdb", no_fault, "FAIL pin_table: .*no table at .*no_pin_table.rst"),
         ("cell_near_bank", "oregano_fdb", cell_near_bank, "FAIL keepouts: 1 cells: halo_buffer .* halo of u_bank_b0"),
         ("mixed_clocks", "oregano_fdb", mixed_clocks, "FAIL scan_chains: scan_in\\[17\\] has flops of clocks ring_clk, clk"),
         ("top_supply_layer", "oregano_fdb", top_layers, "FAIL routing_layers: supply grid reaches M8"),
@@ -379,11 +402,17 @@ def main():
     bad_table_setup = output / "bad_pin_table.tcl"
     bad_table_setup.write_text(f"source flow/oregano_fdb/setup.tcl\nset pin_table {bad_table}\n")
 
-    write_cases(output, cases(), "cases.json", wrong_setup, bad_table_setup)
-    write_cases(output, netlist_cases(), "netlist_cases.json", wrong_setup, bad_table_setup)
+    # The documented pin table of the good top, which the pin faults then break
+    documented = output / "pin_table.rst"
+    top().write(output / "documented.def")
+    subprocess.run([sys.executable, str(PIN_DOC_SCRIPT), "--order", str(PIN_TABLE), "--def",
+                    str(output / "documented.def"), "--out", str(documented)], check=True)
+
+    write_cases(output, cases(), "cases.json", wrong_setup, bad_table_setup, documented)
+    write_cases(output, netlist_cases(), "netlist_cases.json", wrong_setup, bad_table_setup, documented)
 
 
-def write_cases(output, entries, manifest_name, wrong_setup, bad_table_setup):
+def write_cases(output, entries, manifest_name, wrong_setup, bad_table_setup, documented):
     manifest = []
     for name, level, fault, message in entries:
         layout = partition() if level == "fdb_bank" else top()
@@ -394,10 +423,13 @@ def write_cases(output, entries, manifest_name, wrong_setup, bad_table_setup):
         environment = {"CHECK_DEF": str(folder / "layout.def"), "CHECK_WORK": str(folder)}
         if level == "oregano_fdb":
             environment["BANK_LEF"] = str(output / "fdb_bank.lef")
+            environment["CHECK_PIN_DOC"] = str(documented)
         if name == "partition_signal_layer":
             environment["CHECK_SETUP"] = str(wrong_setup)
         if name == "unparsed_pin_table":
             environment["CHECK_SETUP"] = str(bad_table_setup)
+        if name == "missing_documented_table":
+            environment["CHECK_PIN_DOC"] = str(output / "no_pin_table.rst")
         if name == "unparsed_layout":
             text = (folder / "layout.def").read_text()
             (folder / "layout.def").write_text(text.replace("END COMPONENTS", "GARBAGE ;\nEND COMPONENTS"))
