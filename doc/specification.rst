@@ -913,7 +913,7 @@ resistance of M7, above their own. It solves each rail twice.
 
 - Drawn as the analysis draws it, each partition's current at one node tied
   to the middle of every pin shape, the solver must come within 10% of the
-  analysis at every instance. It reads +2.5 to +3.2% (VSS) and +4.7 to +5.9%
+  analysis at every instance. It reads +2.5 to +3.2% (VSS) and +4.9 to +6.7%
   (VDD).
 - With each partition's current spread equally over its V6 vias, it gives the
   top's drop at each instance. For the top's own cells it adds the drop below
@@ -926,8 +926,8 @@ resistance of M7, above their own. It solves each rail twice.
 
 The table restates both levels at 1.25 times peak power. The partition's own
 drop is its worse rail, 0.405% (VSS), added to both rails. Sources: the top's
-and the partition's whole sign-off runs on the layout of commit f8b1237, and
-``make check-ir-distributed`` on them.
+and the partition's whole sign-off runs of the release run (layout of commit
+f8b1237), and ``make check-ir-distributed`` on them.
 
 .. list-table:: Static IR drop per rail
    :header-rows: 1
