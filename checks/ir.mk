@@ -29,10 +29,13 @@ check-selftest-ir:
 		$(IR_RESTATE) --partition {partition} --top {top}
 
 # DISTRIBUTED PARTITION CURRENT
-# Sign-off's IR analysis draws each partition's whole current at one node at
-# its centre. This stand-in solves the top's M7 to M9 grid with each
-# partition's current shared among the V6 vias on its M6 supply pins, against
-# the top's share of the limit.
+# Sign-off's IR analysis draws each partition's whole current at one node,
+# joined to the middle of each of its supply pin shapes, which the abstract
+# draws one to a via site: the partition is then taken as ideally conducting
+# between its via sites. This stand-in solves the top's M7 to M9 grid with
+# each partition's current shared equally among the V6 vias on its M6 supply
+# pins, as if the partition's own grid joined them by no metal at all, against
+# the top's share of the limit. The two bound the drop from below and above.
 TOP_IR_LIMIT_PCT := 1.6
 IR_DISTRIBUTED = python3 checks/ir_distributed.py --lef $(BANK_LEF) --limit $(TOP_IR_LIMIT_PCT)
 

@@ -9,10 +9,10 @@ supply. Each of the top's own cells draws its power from the top's sign-off
 power run, at the nearest node of an M7 strap of its net.
 
 Each rail is solved twice. The first solution draws each partition's current
-as sign-off's analysis does: at one node, joined to the point of each of the
-partition's supply pins nearest the instance's centre. Its drop at every
+as sign-off's analysis does: at one node, joined to the middle of each of the
+partition's supply pin shapes. Its drop at every
 partition must lie within --calibration percent of sign-off's own figure for
-that instance, or the stand-in is not used. Sign-off's drop at each of the
+that instance, or within --calibration-floor mV, or the stand-in is not used. Sign-off's drop at each of the
 top's own cells, less this solution's drop at the cell's M7 node, is the drop
 below M7 (via stacks and M1/M2 rails) for that cell. The second solution spreads
 each partition's current equally over the V6 vias on its supply pins, and adds
@@ -300,16 +300,38 @@ class StrapLookup:
 
 
 def pin_wires(partitions, pins):
-    """Each partition's supply pins as horizontal or vertical wires of the pin layer."""
+    """Each partition's supply pins as horizontal or vertical wires of the pin layer. The abstract may
+    draw one strap as several abutting pieces: collinear pieces that touch are one wire, as in the metal."""
     wires = []
     for name, (x0, y0, x1, y1) in partitions.items():
-        for rect in pins[name]:
-            a, b, c, d = rect
+        lines = {}
+        for a, b, c, d in pins[name]:
             if c - a >= d - b:
-                wires.append((PIN_LAYER, d - b, a, (b + d) / 2, c, (b + d) / 2))
+                key = (False, round((b + d) / 2, 4), round(d - b, 4))
+                span = (a, c)
             else:
-                wires.append((PIN_LAYER, c - a, (a + c) / 2, b, (a + c) / 2, d))
+                key = (True, round((a + c) / 2, 4), round(c - a, 4))
+                span = (b, d)
+            lines.setdefault(key, []).append(span)
+        for (vertical, fixed, width), spans in sorted(lines.items()):
+            spans.sort()
+            merged = [list(spans[0])]
+            for low, high in spans[1:]:
+                if low <= merged[-1][1] + 1e-6:
+                    merged[-1][1] = max(merged[-1][1], high)
+                else:
+                    merged.append([low, high])
+            for low, high in merged:
+                if vertical:
+                    wires.append((PIN_LAYER, width, fixed, low, fixed, high))
+                else:
+                    wires.append((PIN_LAYER, width, low, fixed, high, fixed))
     return wires
+
+
+def pin_middles(rects):
+    """The middle of each pin shape, where sign-off's analysis ties a block's current."""
+    return [((a + c) / 2, (b + d) / 2) for a, b, c, d in rects]
 
 
 def build_network(net, wires, via_places, vias, sources, partitions, pins, cells, powers, partition_watts, volts,
@@ -342,16 +364,15 @@ def build_network(net, wires, via_places, vias, sources, partitions, pins, cells
     centres = {}
     if lumped:
         # One node per partition, tied to the middle of every pin shape
-        for pname, (x0, y0, x1, y1) in partitions.items():
+        for pname in partitions:
             centre = network.count
             network.count += 1
-            for index, (layer, width, vertical, fixed, low, high) in enumerate(straps):
-                if layer != PIN_LAYER:
-                    continue
-                x, y = (fixed, low) if vertical else (low, fixed)
-                if not (x0 <= x <= x1 and y0 <= y <= y1):
-                    continue
-                network.points[index][round((low + high) / 2, 4)] = centre
+            for x, y in pin_middles(pins[pname]):
+                index = strap_of(PIN_LAYER, x, y)
+                if index is None:
+                    raise InputError(f"{net}: the middle ({x}, {y}) of a pin shape of {pname} lies on no {PIN_LAYER} wire")
+                vertical = straps[index][2]
+                network.points[index][round(y if vertical else x, 4)] = centre
             add_load(centre, amps)
             centres[pname] = centre
 
@@ -538,6 +559,8 @@ def main():
     parser.add_argument("--limit", type=float, required=True, help="the top's share, percent of the supply")
     parser.add_argument("--calibration", type=float, default=10.0,
                         help="percent by which the centre-drawn solution may differ from sign-off at a partition")
+    parser.add_argument("--calibration-floor", type=float, default=0.5,
+                        help="mV by which it may differ in any case")
     parser.add_argument("--scale", type=float, default=1.25, help="peak power over the workload's")
     parser.add_argument("--instance-limit", type=float, default=3.0,
                         help="percent of the supply for the top's and partition's drops together at peak")
@@ -593,23 +616,24 @@ def main():
                   f"{spread['amps']:.4f} A")
 
             # CALIBRATION
-            worst_centred = max([worst for worst, mean in centred["partitions"].values()] + list(centred["cells"].values()))
+            # At each partition, within --calibration percent of sign-off's figure or --calibration-floor mV,
+            # whichever is wider: the network leaves out the top's rails and their via stacks, which shifts
+            # every node by a fraction of a millivolt. Sign-off's worst point is often one of the top's own
+            # cells, whose drop below M7 this network does not hold, so it is printed and not compared.
             calibration_failed = False
             for pname, (worst, mean) in sorted(centred["partitions"].items()):
                 reference = signoff_drops[pname]
                 error = 100.0 * (worst - reference) / reference if reference > 0 else math.inf
-                miss = abs(error) > args.calibration
+                miss = abs(worst - reference) > max(args.calibration / 100.0 * reference, args.calibration_floor * 1e-3)
                 calibration_failed |= miss
                 print(f"  calibration {pname}: drawn at its centre {worst * 1e3:.2f} mV, sign-off "
-                      f"{reference * 1e3:.2f} mV ({error:+.1f}%){' FAIL' if miss else ''}")
-            error = 100.0 * (worst_centred - signoff_worst) / signoff_worst if signoff_worst > 0 else math.inf
-            miss = abs(error) > args.calibration
-            calibration_failed |= miss
-            print(f"  calibration worst: {worst_centred * 1e3:.2f} mV, sign-off {signoff_worst * 1e3:.2f} mV "
-                  f"({error:+.1f}%){' FAIL' if miss else ''}")
+                      f"{reference * 1e3:.2f} mV ({error:+.1f}%, {(worst - reference) * 1e3:+.2f} mV)"
+                      f"{' FAIL' if miss else ''}")
+            print(f"  sign-off's worst point: {signoff_worst * 1e3:.2f} mV")
             if calibration_failed:
                 failed = True
-                print(f"FAIL {net}: the centre-drawn solution misses sign-off's by more than {args.calibration}%")
+                print(f"FAIL {net}: the centre-drawn solution misses sign-off's by more than {args.calibration}% "
+                      f"and {args.calibration_floor} mV")
                 continue
 
             # DROP BELOW M7

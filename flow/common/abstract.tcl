@@ -7,8 +7,9 @@ file mkdir $views
 switch $::env(VIEW) {
   lef {
     # ABSTRACT
+    # Written beside the final view, which the level's rules may derive from it.
     read_db $results/$stage.odb
-    write_abstract_lef -bloat_occupied_layers $views/$design.lef
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_FILE)
   }
   lib {
     # TIMING VIEW

@@ -105,9 +105,25 @@ $(BANK)/%.png: $(BANK)/%.def $(call stamps,$(FLOW_COMMON) flow/common/picture.tc
 BANK_VIEW_ENV = $(BANK_ENV) STAGE=$(BANK_VIEW_STAGE) CLOCK_TREE=$(if $(filter 7_% 8_% 9_%,$(BANK_VIEW_STAGE)),1,0) \
 	ROUTED=$(if $(filter 8_% 9_%,$(BANK_VIEW_STAGE)),1,0)
 
-$(BANK_LEF): $(BANK)/$(BANK_VIEW_STAGE).odb $(call stamps,$(BANK_SETUP) flow/common/abstract.tcl)
+# The abstract's M6 supply straps are cut into one pin shape around each crossing
+# of the top's M7 straps, which run every $(BANK_PIN_PITCH) um for each net (m7_pitch in
+# flow/oregano_fdb/setup.tcl): VDD over multiples of the pitch from the
+# partition's west edge, VSS halfway between. A static drop analysis that feeds
+# a hardened block at the middle of each pin shape then draws the partition's
+# current at the via sites where it enters, not along one line at its centre.
+# The top's feed check (flow/oregano_fdb/bank_feed.tcl) fails unless every
+# piece holds exactly one via site.
+BANK_PIN_PITCH := 5.0
+BANK_PIN_PHASES := VDD=0.0 VSS=2.5
+BANK_ABSTRACT := $(BANK)/views/fdb_bank_abstract.lef
+
+$(BANK_ABSTRACT): $(BANK)/$(BANK_VIEW_STAGE).odb $(call stamps,$(BANK_SETUP) flow/common/abstract.tcl)
 	@mkdir -p $(@D)
-	$(BANK_VIEW_ENV) VIEW=lef $(call run_pnr,flow/common/abstract.tcl,$(BANK)/logs/lef.log)
+	$(BANK_VIEW_ENV) VIEW=lef VIEW_FILE=$@ $(call run_pnr,flow/common/abstract.tcl,$(BANK)/logs/lef.log)
+
+$(BANK_LEF): $(BANK_ABSTRACT) $(call stamps,flow/fdb_bank/supply_pins.py)
+	python3 flow/fdb_bank/supply_pins.py $< $@ --layer M6 --pitch $(BANK_PIN_PITCH) \
+		$(addprefix --net ,$(BANK_PIN_PHASES)) > $(BANK)/logs/supply_pins.log
 
 $(BANK)/views/fdb_bank_%.lib: $(BANK)/$(BANK_VIEW_STAGE).odb $(call stamps,$(BANK_SETUP) flow/common/abstract.tcl)
 	@mkdir -p $(@D)

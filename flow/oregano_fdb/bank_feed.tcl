@@ -50,6 +50,7 @@ proc instance_sites {inst net_name centres} {
     }
 
     set sites {}
+    set held [lrepeat [llength $pins] 0]
     foreach centre $centres {
         lassign $centre x y
         if {$x < [$bounds xMin] || $x > [$bounds xMax] || $y < [$bounds yMin] || $y > [$bounds yMax]} {
@@ -61,12 +62,25 @@ proc instance_sites {inst net_name centres} {
             set local_x [expr {[$bounds xMax] - $x}]
         }
         set local_y [expr {$y - [$bounds yMin]}]
+        set index 0
         foreach pin $pins {
             lassign $pin x_min y_min x_max y_max
             if {$local_x >= $x_min && $local_x <= $x_max && $local_y >= $y_min && $local_y <= $y_max} {
                 lappend sites [list $local_x $local_y]
+                lset held $index [expr {[lindex $held $index] + 1}]
                 break
             }
+            incr index
+        }
+    }
+    # The abstract draws each strap as one piece per via site of the top (flow/fdb_bank/supply_pins.py),
+    # so that a drop analysis feeding the partition at its pins' middles feeds it at the via sites.
+    foreach pin $pins count $held {
+        if {$count != 1} {
+            lassign $pin x_min y_min x_max y_max
+            error [format "%s: the %s pin shape from (%.3f, %.3f) to (%.3f, %.3f) um holds %d via sites, not 1" \
+                [$inst getName] $net_name [expr {$x_min / double($::dbu)}] [expr {$y_min / double($::dbu)}] \
+                [expr {$x_max / double($::dbu)}] [expr {$y_max / double($::dbu)}] $count]
         }
     }
     return [lsort -integer -index 1 [lsort -integer -index 0 $sites]]
