@@ -24,13 +24,10 @@ so far:
 - CI runs the early sign-off run (``signoff run --early``) on both levels and
   the floorplan and scan check (``checks/floorplan.tcl``) on every landing.
 - Placement timing comes from the flow's own reports at the slow corner.
-- The partition's whole sign-off run passes. The top's whole sign-off run
-  (layout of commit f8b1237) passes slack in both modes, electrical, DRC and
-  power; its IR item stays open as a limit of sign-off's analysis, which draws
-  each partition's current at one point, and the own check that spreads that
-  current over the partition's supply vias passes (runs, Top, whole sign-off
-  run with the narrow M9 straps). Flat timing across the hierarchy passes on
-  the same layout.
+- Both levels' whole sign-off runs give SIGNOFF PASS in the release 1.0 run
+  (commit 9298c79), IR among the top's checks, and the own check that shares
+  each partition's current among its supply vias passes too. Flat timing
+  across the hierarchy passes on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -97,8 +94,9 @@ so far:
        reason and bounds the resets at their synchronizers. The 2.5 ns budget
        applies in ``shift`` only.
      - Early sign-off run on both levels in CI. Sign-off timing of the
-       partition passes in both modes at all corners (commit c8f9843); the
-       top's is planned.
+       partition passes in both modes at all corners (commit c8f9843), and
+       both levels' pass in both modes at all corners in the release 1.0
+       run (top: shift setup +103.2 ps, hold +9.6 ps).
    * - R6
      - Packets from new station S at cycles 0 and 1 raise two learns, which
        are issued one after the other and both logged. A station whose
@@ -143,7 +141,10 @@ so far:
      - The top's floorplan script stops unless the bump columns are symmetric
        about the spine's centre line, the line lies on a bump column and each
        west instance mirrors its east partner. It runs in every CI flow run.
-       IR drop for every instance is planned.
+       Sign-off's IR check of the top passes in the release 1.0 run (VDD
+       0.915%, VSS 0.583% against 1.6%), and ``make check-ir`` and
+       ``make check-ir-distributed`` restate every instance at 1.25 x peak
+       (at most 1.144% and 1.899% against 3%).
    * - R10
      - With ``clk`` entering at the south edge, the tree latency to the stage
        12 registers seemed to exceed the 320 ps output budget.
@@ -152,9 +153,10 @@ so far:
        registers, so insertion delay cancels. Those registers get one balanced
        branch and stay within 30 ps of their mean.
      - The constraint checks of the early sign-off run in CI. Sign-off's clock
-       check passes on the partition (port registers within 11.9 ps of their
-       mean). The top's clock check and flat timing across the hierarchy are
-       planned.
+       check passes on both levels in the release 1.0 run: port registers
+       within 13.9 ps of their mean in the partition and 10.4 ps in the top.
+       Flat timing across the hierarchy (``make check-flat``) passes with
+       setup +1.1 ps and hold +9.7 ps.
    * - R11
      - A write can take an idle slot only after its search result has come
        back, about 10 cycles later, so a copy applies about 37 M updates/s,
