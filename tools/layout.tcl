@@ -12,12 +12,12 @@ proc build_clock_trees {root_buffer buffers max_skew} {
 # Rounds of repair, incremental routing and extraction, each kept only if it
 # helps. With a slew margin the round repairs slew and setup too, without
 # one it repairs hold alone.
-proc repair_extracted {hold_margin rules drc_report {slew_margin ""}} {
+proc repair_extracted {hold_margin rules drc_report {slew_margin ""} {setup_margin 0}} {
   set common [list -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
     -route_args [list -output_drc $drc_report]]
   if {$slew_margin eq ""} {
     repair_routed_timing -skip_design {*}$common
   } else {
-    repair_routed_timing -setup_margin 0 -design_args [list -slew_margin $slew_margin] {*}$common
+    repair_routed_timing -setup_margin $setup_margin -design_args [list -slew_margin $slew_margin] {*}$common
   }
 }
