@@ -22,6 +22,14 @@ switch $::env(VIEW) {
     read_stage $stage $corner
     rename set_driving_cell {}
     rename set_driving_cell_in_sdc set_driving_cell
+
+    # The level above times both modes against this one view, so the scan
+    # enable is left free and the scan inputs keep their paths. From the
+    # functional constraints alone the view had no arcs on scan_in, and the
+    # top's shift mode left every scan path into the partition untimed.
+    unset_case_analysis [get_ports -quiet scan_en]
+    unset_path_exceptions -from [get_ports -quiet scan_in*]
+
     if {$::clock_tree_built} {
       set_wire_rc -clock -layer M5
     }

@@ -44,7 +44,7 @@ foreach pin [get_pins -hierarchical */ENA] {
 set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $place_setup_margin
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 hold_macro_clock_buffers PLACED
 detailed_placement

@@ -13,7 +13,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set rules $platform_dir/rcx_patterns.rules
 hold_macro_clock_buffers FIRM
 free_held_port scan_en
-repair_extracted $hold_margin $rules $reports/9_eco_drc.rpt $slew_margin
+repair_extracted $hold_margin $rules $reports/9_eco_drc.rpt $slew_margin $setup_margin
 switch_mode shift $shift_sdc_file
 repair_extracted $hold_margin $rules $reports/9_eco_drc.rpt
 hold_macro_clock_buffers PLACED

@@ -13,14 +13,14 @@ file mkdir $reports
 # Die sides are multiples of the top's 10 um strap pitch. The core top is a
 # multiple of 2.16 um (rows and M4 tracks), so the macro row ends flush with it
 # and its pins stay on track.
-set die_area {0 0 280 140}
-set core_area {1.08 0.54 278.92 138.24}
+set die_area {0 0 270 138}
+set core_area {1.08 0.54 268.92 136.08}
 
 # MACRO ROW
 set sram_master fakeram_256x128
 set log_sram_pattern {*log*}
 set macro_grid 0.432           ;# sites and M5 tracks
-set pin_channel 8.208          ;# between the pin edges of a facing pair
+set pin_channel 6.48           ;# between the pin edges of a facing pair
 set macro_halo 1.0             ;# rows kept clear beside every macro
 set channel_density 50         ;# percent, in the shared pin channels
 set endcap_margin 0.6          ;# channel blockage to row end
@@ -48,7 +48,7 @@ set scan_sync_first {}
 
 # PLACEMENT
 set place_density 0.68
-set place_setup_margin 10
+set place_setup_margin 15
 
 # CLOCK TREE
 set clock_root_buffer BUFx12_ASAP7_75t_[primary_tag]
@@ -64,6 +64,11 @@ set sram_clock_levels 2
 set enable_port_buffer BUFx12f_ASAP7_75t_[primary_tag]
 
 # REPAIR
+# Setup is repaired to a margin at every stage from the tree on, so that the
+# few picoseconds that extraction and sign-off move a path leave it above
+# 10 ps.
+set setup_margin 15
+
 # Hold is repaired at the fast corner with room for what the top's flat
 # timing takes from a partition's hold (4 to 6 ps).
 set hold_margin 10

@@ -1,13 +1,17 @@
 # HAND-OFF VIEWS
 # Both levels' layout, abstract, timing views, netlist, parasitics and
 # constraints, taken from the routed stage (the GDS from the final stage) into
-# one folder with a manifest. Each timing view and each SPEF is written in a
-# session that holds only its own corner.
+# one folder with a manifest. Each timing view is written in a session that
+# holds only its own corner. Each level is extracted once, in a session of
+# HANDOFF_SPEF_CORNER, and that one result is written as every corner's SPEF.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_LEVELS := fdb_bank oregano_fdb
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
+HANDOFF_SPEF_CORNER := slow
 TOP_VIEW_STAGE ?= $(TOP_ROUTE_STAGE)
+
+handoff_spefs = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef)
 
 handoff_files = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level)/$(level),.gds .lef .v \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)))
@@ -42,10 +46,10 @@ $(HANDOFF)/fdb_bank/fdb_bank.v: $$(BANK)/$$(EQUIV_BANK_STAGE).v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/fdb_bank/fdb_bank_%.spef: $(BANK)/$(BANK_VIEW_STAGE).odb $(call stamps,$(BANK_SETUP) flow/handoff/views.tcl)
+$(call handoff_spefs,fdb_bank) &: $(BANK)/$(BANK_VIEW_STAGE).odb $(call stamps,$(BANK_SETUP) flow/handoff/views.tcl)
 	@mkdir -p $(@D) $(HANDOFF)/logs
-	$(BANK_ENV) STAGE=$(BANK_VIEW_STAGE) VIEW=spef CORNER=$* VIEW_FILE=$@ \
-		$(call run_pnr,flow/handoff/views.tcl,$(HANDOFF)/logs/fdb_bank_spef_$*.log)
+	$(BANK_ENV) STAGE=$(BANK_VIEW_STAGE) VIEW=spef CORNER=$(HANDOFF_SPEF_CORNER) VIEW_FILES='$(call handoff_spefs,fdb_bank)' \
+		$(call run_pnr,flow/handoff/views.tcl,$(HANDOFF)/logs/fdb_bank_spef.log)
 
 $(HANDOFF)/fdb_bank/fdb_bank_%.sdc: $(BANK)/$(BANK_VIEW_STAGE).odb $(call stamps,$(BANK_SETUP) flow/handoff/views.tcl)
 	@mkdir -p $(@D) $(HANDOFF)/logs
@@ -74,11 +78,11 @@ $(HANDOFF)/oregano_fdb/oregano_fdb_%.lib: $$(TOP)/$$(TOP_VIEW_STAGE).odb $$(call
 	$(TOP_ENV) STAGE=$(TOP_VIEW_STAGE) VIEW=lib CORNER=$* VIEW_FILE=$@ \
 		$(call run_pnr,flow/handoff/views.tcl,$(HANDOFF)/logs/oregano_fdb_lib_$*.log)
 
-$(HANDOFF)/oregano_fdb/oregano_fdb_%.spef: $$(TOP)/$$(TOP_VIEW_STAGE).odb $$(call bank_lib,$$*) \
+$(call handoff_spefs,oregano_fdb) &: $$(TOP)/$$(TOP_VIEW_STAGE).odb $$(call bank_lib,$(HANDOFF_SPEF_CORNER)) \
 		$$(call stamps,$$(TOP_SETUP) flow/handoff/views.tcl)
 	@mkdir -p $(@D) $(HANDOFF)/logs
-	$(TOP_ENV) STAGE=$(TOP_VIEW_STAGE) VIEW=spef CORNER=$* VIEW_FILE=$@ \
-		$(call run_pnr,flow/handoff/views.tcl,$(HANDOFF)/logs/oregano_fdb_spef_$*.log)
+	$(TOP_ENV) STAGE=$(TOP_VIEW_STAGE) VIEW=spef CORNER=$(HANDOFF_SPEF_CORNER) VIEW_FILES='$(call handoff_spefs,oregano_fdb)' \
+		$(call run_pnr,flow/handoff/views.tcl,$(HANDOFF)/logs/oregano_fdb_spef.log)
 
 $(HANDOFF)/oregano_fdb/oregano_fdb_%.sdc: $$(TOP)/$$(TOP_VIEW_STAGE).odb $$(TOP_BANK_LIB) \
 		$$(call stamps,$$(TOP_SETUP) flow/handoff/views.tcl)

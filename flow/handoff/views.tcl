@@ -1,7 +1,7 @@
 source $::env(FLOW_SETUP)
 
 set stage $::env(STAGE)
-set view_file $::env(VIEW_FILE)
+set view_file [expr {[info exists ::env(VIEW_FILE)] ? $::env(VIEW_FILE) : ""}]
 set rules $platform_dir/rcx_patterns.rules
 
 # Hand-off views come from a routed stage, so the clock tree is always built.
@@ -30,11 +30,15 @@ switch $::env(VIEW) {
   }
   spef {
     # PARASITICS
-    # The platform's one set of extraction rules serves every corner, and the
-    # session holds only the libraries of the corner named.
+    # One set of extraction rules serves every corner, so the layout is
+    # extracted once and that result is written as each corner's file. The
+    # extraction changes slightly with the cell libraries in the session, so
+    # it runs at the slow corner, as the flow's own timing does.
     read_stage $stage $::env(CORNER)
     extract_parasitics -ext_model_file $rules
-    write_spef $view_file
+    foreach file $::env(VIEW_FILES) {
+      write_spef $file
+    }
   }
   sdc {
     # CONSTRAINTS

@@ -21,7 +21,7 @@ read_sdc $sdc_file
 free_held_port scan_en
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 switch_mode shift $shift_sdc_file
 estimate_parasitics -placement

@@ -12,7 +12,66 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # is taken back. Shift mode follows for hold.
 set rules $platform_dir/rcx_patterns.rules
 free_held_port scan_en
-repair_extracted $eco_hold_margin $rules $reports/9_eco_drc.rpt $slew_margin
+repair_extracted $eco_hold_margin $rules $reports/9_eco_drc.rpt $slew_margin $setup_margin
+
+# INPUT PORT HOLD BUFFERS
+# Hold repair before routing pads some input port paths with more buffers
+# than their routed hold needs, and setup repair never takes a hold buffer
+# out. Where such a path misses the setup margin, buffers are taken out one at
+# a time until setup reaches the margin, each only while the fast corner keeps
+# the hold margin.
+proc path_buffers {end path_delay corner file} {
+  report_checks -path_delay $path_delay -to $end -corner $corner -digits 3 > $file
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set slack ""
+  set buffers {}
+  foreach line $lines {
+    if {[regexp {^\s*(-?[0-9.]+)\s+slack } $line -> slack]} break
+    if {[regexp {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+[v^]\s+(\S+)/Y\s+\((BUF\S+)\)} $line -> delay inst]
+        && ![[[ord::get_db_block] findInst $inst] isDoNotTouch]} {
+      dict set buffers $inst $delay
+    }
+  }
+  if {$slack eq ""} {
+    error "no slack in the $corner $path_delay path report to [get_full_name $end]"
+  }
+  list $slack $buffers
+}
+
+extract_parasitics -ext_model_file $rules
+write_spef $results/9_eco_ports.spef
+read_spef $results/9_eco_ports.spef
+set path_file $reports/9_eco_port_path.txt
+set taken {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $setup_margin] {
+  set start [get_full_name [get_property $path_end startpoint]]
+  if {[get_ports -quiet [string map {[ \\[ ] \\]} $start]] eq ""} continue
+  set end [get_property $path_end endpoint]
+  lassign [path_buffers $end max slow $path_file] setup late
+  lassign [path_buffers $end min fast $path_file] hold early
+  set count 0
+  foreach {inst delay} [lsort -stride 2 -index 1 -real $early] {
+    if {$setup >= $setup_margin} break
+    if {![dict exists $late $inst] || $hold - $delay < $hold_margin} continue
+    set hold [expr {$hold - $delay}]
+    set setup [expr {$setup + [dict get $late $inst]}]
+    lappend taken $inst
+    incr count
+  }
+  puts [format "port path to %s: %d of %d buffers taken out, about %.1f ps setup and %.1f ps hold left" \
+    [get_full_name $end] $count [dict size $early] $setup $hold]
+}
+if {[llength $taken] > 0} {
+  global_route -start_incremental
+  remove_buffers {*}$taken
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $reports/9_eco_drc.rpt
+}
+
 switch_mode shift $shift_sdc_file
 repair_extracted $eco_hold_margin $rules $reports/9_eco_drc.rpt
 check_placement -verbose

@@ -170,7 +170,7 @@ foreach region [$block getRegions] {
 # REPAIR
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin
 
 # PORT BUFFERS
 # Setup repair removes buffers, so that many inputs meet logic again. Each

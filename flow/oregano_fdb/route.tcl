@@ -20,7 +20,7 @@ estimate_parasitics -global_routing
 # margin, and the repair on extracted wires settles hold.
 free_held_port scan_en
 repair_design -slew_margin $slew_margin
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 switch_mode shift $shift_sdc_file
 estimate_parasitics -global_routing

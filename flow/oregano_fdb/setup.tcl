@@ -22,7 +22,7 @@ set bank_slow_lib [expr {[info exists ::env(BANK_LIB)] ? $::env(BANK_LIB) : ""}]
 set die_width 720.0
 set die_height 600.0
 set edge_channel 5.0
-set row_channel 10.0
+set row_channel 12.0
 set max_channel 12.0
 set bank_columns {west MY east R0}
 set bank_rows {1 {u_bank_a0 u_bank_a1} 2 {u_bank_a2 u_bank_a3} 3 {u_bank_b0 u_bank_b1} 4 {u_bank_b2 u_bank_b3}}
@@ -137,6 +137,11 @@ set clock_buffers [list BUFx4_ASAP7_75t_[primary_tag] BUFx8_ASAP7_75t_[primary_t
 set clock_max_skew 30
 
 # REPAIR
+# Setup is repaired to a margin at every stage from the tree on, so that the
+# few picoseconds that extraction, flat timing and sign-off move a path leave
+# it above 10 ps.
+set setup_margin 15
+
 # Hold is repaired at the fast corner with a margin for what flat timing takes from the views.
 set hold_margin 10
 set route_hold_margin -1       ;# below zero, ends that meet hold are not padded
