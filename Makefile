@@ -50,7 +50,7 @@ ci-function:
 	signoff run signoff/fdb_bank.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI)/fdb_bank.function
 	signoff run signoff/oregano_fdb.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI)/oregano_fdb.function
 
-ci-layout: gate-fdb_bank gate-oregano_fdb check-floorplan check-reset check-scan check-selftest \
+ci-layout: gate-fdb_bank gate-oregano_fdb check-floorplan check-utilization check-reset check-scan check-selftest \
 	fdb_bank-early oregano_fdb-early equiv-fdb_bank equiv-oregano_fdb
 
 gate-fdb_bank: $(BANK)/reports/$(BANK_GATE_STAGE)_timing.txt $(BANK)/reports/$(BANK_GATE_STAGE)_timing_fast.txt

@@ -39,11 +39,42 @@ check-flat: $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST) \
 	FLAT_STEP=summary FLAT_PENDING=signoff/pending FLAT_SUMMARY=$(FLAT)/summary.txt \
 		FLAT_RESULTS='$(foreach run,$(FLAT_RUNS),$(FLAT)/runs/$(run).txt)' tclsh checks/flat_timing.tcl
 
+# TIMING VIEW CORRELATION
+# The same top timed flat and with the partition's timing views, at every
+# partition pin, the top's registers behind the partitions' outputs and the
+# top's ports. Both sides read the top's own extraction. Each side, mode and
+# corner is timed in a session of its own, and the summary fails where the two
+# differ by more than CORR_LIMIT anywhere.
+CORR := $(BUILD)/correlation
+CORR_TOP_DB ?= $(TOP)/$(TOP_ROUTE_STAGE).odb
+CORR_LIMIT ?= 10    # ps
+CORR_RUNS := func_slow func_fast shift_slow shift_fast
+CORR_ENV = CORR_TOP_NETLIST=$(FLAT_TOP_NETLIST) CORR_TOP_SPEF=$(FLAT_TOP_SPEF) CORR_TOP_DB=$(CORR_TOP_DB) \
+	CORR_BANK_NETLIST=$(FLAT_BANK_NETLIST) CORR_BANK_SPEF=$(FLAT_BANK_SPEF) CORR_BANK_VIEWS=$(BANK)/views
+
+.PHONY: check-correlation
+
+check-correlation: override THREADS = $(FLAT_THREADS)
+
+check-correlation: $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST) $(CORR_TOP_DB) $(call bank_lib,slow) $(call bank_lib,fast) \
+		$(TOP)/reports/$(TOP_ROUTE_STAGE)_timing.txt $(BANK)/reports/$(BANK_ROUTE_STAGE)_timing.txt
+	@rm -rf $(CORR)/runs
+	@mkdir -p $(CORR)/runs
+	@for run in $(CORR_RUNS); do for side in flat view; do \
+		echo "correlation: $$side $$run"; \
+		$(CORR_ENV) CORR_SIDE=$$side CORR_MODE=$${run%_*} CORR_CORNER=$${run#*_} CORR_RESULTS=$(CORR)/runs/$${side}_$$run.txt \
+			$(call run_pnr,checks/correlation.tcl,$(CORR)/runs/$${side}_$$run.log) || echo "correlation: $$side $$run ended with exit $$?"; \
+	done; done
+	CORR_STEP=summary CORR_LIMIT=$(strip $(CORR_LIMIT)) CORR_SUMMARY=$(CORR)/summary.txt \
+		CORR_RESULTS='$(foreach run,$(CORR_RUNS),$(CORR)/runs/flat_$(run).txt $(CORR)/runs/view_$(run).txt)' \
+		tclsh checks/correlation.tcl
+
 # SELF TEST
 # Sessions on small hand-written netlists, and summaries of hand-written
 # results, each of which must fail with the message its case names.
 FLAT_CASES := tests/cases/flat_timing
 FLAT_SELFTEST := $(FLAT)/selftest
+CORR_CASES := tests/cases/correlation
 
 check-selftest-flat:
 	@rm -rf $(FLAT_SELFTEST)
@@ -58,3 +89,10 @@ check-selftest-flat:
 	FLAT_STEP=summary FLAT_PENDING=$(FLAT_CASES)/pending_empty \
 		python3 checks/expect.py $(FLAT_CASES)/summaries.json --logs $(FLAT_SELFTEST)/summaries -- sh -c \
 		'FLAT_SUMMARY=$(FLAT_SELFTEST)/{name}.summary.txt tclsh checks/flat_timing.tcl'
+	$(CORR_ENV) CORR_MODE=func CORR_CORNER=slow \
+		python3 checks/expect.py $(CORR_CASES)/sessions.json --logs $(FLAT_SELFTEST)/correlation -- sh -c \
+		'CORR_RESULTS=$(FLAT_SELFTEST)/{name}.correlation.txt $(call run_pnr,checks/correlation.tcl,$(FLAT_SELFTEST)/{name}.correlation.log); \
+		status=$$?; cat $(FLAT_SELFTEST)/{name}.correlation.txt; exit $$status'
+	CORR_STEP=summary CORR_LIMIT=$(strip $(CORR_LIMIT)) \
+		python3 checks/expect.py $(CORR_CASES)/summaries.json --logs $(FLAT_SELFTEST)/correlation -- sh -c \
+		'CORR_SUMMARY=$(FLAT_SELFTEST)/{name}.correlation.txt tclsh checks/correlation.tcl'

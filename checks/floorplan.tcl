@@ -78,10 +78,12 @@ foreach inst [$block getInsts] {
 }
 
 # UTILIZATION
-# Cells, taps and macros over the core, as the flow reports it. The band of
-# 57 to 67 percent about the 62 percent target is a project choice. It leaves
-# room for placement repair and still catches a wrong outline. The top's figure
-# is reported only.
+# Cells, taps and macros over the core, as the flow reports it. On a placed
+# layout the band of 57 to 67 percent about the 62 percent target is a project
+# choice. It leaves room for the repairs still to come and still catches a
+# wrong outline. The routed partition is held to the target itself
+# (CHECK_UTILIZATION_MIN=62). The top's figure is reported only.
+set utilization_min [environment CHECK_UTILIZATION_MIN 57.0]
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -93,10 +95,10 @@ set utilization [expr {100.0 * $used / $core_area}]
 set figure [format "%.1f%% of a %.1f um2 core" $utilization $core_area]
 if {!$partition} {
   note utilization $figure
-} elseif {$utilization < 57.0 || $utilization > 67.0} {
-  fail utilization "$figure, outside 57-67%"
+} elseif {$utilization < $utilization_min || $utilization > 67.0} {
+  fail utilization "$figure, outside [format %g $utilization_min]-67%"
 } else {
-  pass utilization "$figure, within 57-67%"
+  pass utilization "$figure, within [format %g $utilization_min]-67%"
 }
 
 # SLVT SHARE

@@ -21,7 +21,7 @@ check-ir:
 signoff/fdb_bank.feed.toml: $(TOP)/2_floorplan.odb $(call stamps,flow/oregano_fdb/bank_feed.tcl flow/oregano_fdb/setup.tcl)
 	@mkdir -p $(TOP)/logs
 	RESULTS=$(TOP) FLOW_SETUP=flow/oregano_fdb/setup.tcl FEED_FILE=$@ \
-		$(PNR) -exit -no_init -no_splash -threads 2 -log $(TOP)/logs/bank_feed.log flow/oregano_fdb/bank_feed.tcl > /dev/null
+		$(call run_pnr,flow/oregano_fdb/bank_feed.tcl,$(TOP)/logs/bank_feed.log)
 
 # SELF TEST
 check-selftest-ir:

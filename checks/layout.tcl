@@ -44,7 +44,10 @@ if {$design eq "oregano_fdb"} {
   }
   read_lef $bank_lef
 }
-read_def $def_file
+if {[catch {read_def $def_file} message]} {
+  puts "FAIL input: $def_file is not a readable DEF ($message)"
+  exit 2
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -8,29 +8,36 @@ include checks/handoff.mk
 
 CHECKS := $(BUILD)/checks
 CHECK_STAGE ?= 6_place
-CHECK_LAYOUT := openroad -exit -no_init -no_splash -threads 2
 CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS = $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v)) $(CELL_MODEL_DIR)/empty.v
 CLOCK_GATE_MODEL = $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_*.v)
 
-.PHONY: checks check-floorplan check-floorplan-fdb_bank check-floorplan-oregano_fdb check-reset \
+.PHONY: checks check-floorplan check-floorplan-fdb_bank check-floorplan-oregano_fdb check-utilization check-reset \
 	check-scan check-scan-fdb_bank check-scan-oregano_fdb \
 	check-selftest check-selftest-floorplan check-selftest-reset check-selftest-scan check-selftest-gate
 
-checks: check-floorplan check-reset check-scan check-flat
+checks: check-floorplan check-utilization check-reset check-scan check-flat check-correlation
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: check-floorplan-fdb_bank check-floorplan-oregano_fdb
 
 check-floorplan-fdb_bank: $(BANK)/$(CHECK_STAGE).def
 	@mkdir -p $(CHECKS)/fdb_bank
-	CHECK_DEF=$< CHECK_WORK=$(CHECKS)/fdb_bank $(CHECK_LAYOUT) checks/floorplan.tcl 2>&1 \
+	CHECK_DEF=$< CHECK_WORK=$(CHECKS)/fdb_bank $(call check_layout,checks/floorplan.tcl) 2>&1 \
 		| tee $(CHECKS)/fdb_bank/floorplan.log | grep -v '^\[INFO'
 
 check-floorplan-oregano_fdb: $(TOP)/$(CHECK_STAGE).def $(BANK_LEF)
 	@mkdir -p $(CHECKS)/oregano_fdb
-	CHECK_DEF=$< CHECK_WORK=$(CHECKS)/oregano_fdb BANK_LEF=$(BANK_LEF) $(CHECK_LAYOUT) checks/floorplan.tcl 2>&1 \
+	CHECK_DEF=$< CHECK_WORK=$(CHECKS)/oregano_fdb BANK_LEF=$(BANK_LEF) $(call check_layout,checks/floorplan.tcl) 2>&1 \
 		| tee $(CHECKS)/oregano_fdb/floorplan.log | grep -v '^\[INFO'
+
+# ROUTED UTILIZATION
+# The partition's utilization target is judged on its routed layout, with the
+# clock tree, hold and repair buffers in place.
+check-utilization: $(BANK)/$(BANK_ROUTE_STAGE).def
+	@mkdir -p $(CHECKS)/fdb_bank/routed
+	CHECK_DEF=$< CHECK_WORK=$(CHECKS)/fdb_bank/routed CHECK_UTILIZATION_MIN=62 $(call check_layout,checks/floorplan.tcl) 2>&1 \
+		| tee $(CHECKS)/fdb_bank/routed/floorplan.log | grep -v '^\[INFO'
 
 # RESET SIMULATION
 # The top's RTL from X through both resets, with idle inputs
@@ -53,12 +60,12 @@ check-scan: check-scan-fdb_bank check-scan-oregano_fdb
 
 $(SCAN_BANK)/chains.txt: $(BANK)/$(CHECK_STAGE).def $(call stamps,checks/scan_netlist.tcl checks/scan_trace.tcl checks/layout.tcl)
 	@mkdir -p $(@D)
-	CHECK_DEF=$< CHECK_WORK=$(@D) $(CHECK_LAYOUT) checks/scan_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	CHECK_DEF=$< CHECK_WORK=$(@D) $(call check_layout,checks/scan_netlist.tcl) > $(@D)/netlist.log 2>&1 \
 		|| { cat $(@D)/netlist.log; exit 1; }
 
 $(SCAN_TOP)/chains.txt: $(TOP)/$(CHECK_STAGE).def $(BANK_LEF) $(call stamps,checks/scan_netlist.tcl checks/scan_trace.tcl checks/layout.tcl)
 	@mkdir -p $(@D)
-	CHECK_DEF=$< CHECK_WORK=$(@D) BANK_LEF=$(BANK_LEF) $(CHECK_LAYOUT) checks/scan_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	CHECK_DEF=$< CHECK_WORK=$(@D) BANK_LEF=$(BANK_LEF) $(call check_layout,checks/scan_netlist.tcl) > $(@D)/netlist.log 2>&1 \
 		|| { cat $(@D)/netlist.log; exit 1; }
 
 check-scan-fdb_bank: $(SCAN_BANK)/chains.txt
@@ -89,7 +96,7 @@ check-selftest: check-selftest-floorplan check-selftest-reset check-selftest-sca
 check-selftest-floorplan:
 	python3 tests/cases/floorplan/make_cases.py $(SELFTEST)/floorplan
 	python3 checks/expect.py $(SELFTEST)/floorplan/cases.json --logs $(SELFTEST)/floorplan/logs -- \
-		$(CHECK_LAYOUT) checks/floorplan.tcl
+		$(call check_layout,checks/floorplan.tcl)
 
 # A file of the case folder stands in for the RTL file of the same name.
 RESET_CASE_SOURCES = $(foreach file,$(RESET_SOURCES),$(or $(wildcard tests/cases/reset_sim/$(notdir $(file))),$(file)))
@@ -100,7 +107,7 @@ check-selftest-reset:
 
 check-selftest-scan: check-selftest-floorplan
 	python3 checks/expect.py $(SELFTEST)/floorplan/netlist_cases.json --logs $(SELFTEST)/netlist/logs -- \
-		$(CHECK_LAYOUT) checks/scan_netlist.tcl
+		$(call check_layout,checks/scan_netlist.tcl)
 	python3 checks/expect.py tests/cases/scan_sim/cases.json --logs $(SELFTEST)/scan -- sh -c \
 		'python3 checks/scan_sim.py --module {module} --netlist {netlist} --chains {chains} {partition} \
 		--models $(CELL_MODELS) --out $(SELFTEST)/scan/{name} \

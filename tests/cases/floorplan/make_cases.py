@@ -344,6 +344,7 @@ def cases():
         ("partition_good", "fdb_bank", no_fault, None),
         ("top_good", "oregano_fdb", no_fault, None),
         ("low_utilization", "fdb_bank", low_utilization, "FAIL utilization: .* outside 57-67%"),
+        ("routed_below_target", "fdb_bank", no_fault, "FAIL utilization: 61\\.[0-9]% .* outside 62-67%"),
         ("pin_off_edge", "fdb_bank", pin_off_edge, "FAIL pin_sides: .*lg_valid is on north edge, not west"),
         ("partition_pin_order", "fdb_bank", pins_swapped, "FAIL pin_order: .*up_valid is not north of lk_valid"),
         ("sram_orientation", "fdb_bank", sram_orientation, "FAIL macro_orientation: .* are both MY"),
@@ -370,7 +371,7 @@ def cases():
         ("mixed_clocks", "oregano_fdb", mixed_clocks, "FAIL scan_chains: scan_in\\[17\\] has flops of clocks ring_clk, clk"),
         ("top_supply_layer", "oregano_fdb", top_layers, "FAIL routing_layers: supply grid reaches M8"),
         ("unparsed_pin_table", "oregano_fdb", no_fault, "pin_order_bad.txt line 2 is not 'edge window layers port bits'"),
-        ("unparsed_layout", "fdb_bank", no_fault, "DEF parser returns an error"),
+        ("unparsed_layout", "fdb_bank", no_fault, "FAIL input: .*layout.def is not a readable DEF"),
         ("missing_layout", "fdb_bank", no_fault, "FAIL input: no DEF at"),
     ]
 
@@ -428,6 +429,8 @@ def write_cases(output, entries, manifest_name, wrong_setup, bad_table_setup, do
             environment["CHECK_SETUP"] = str(wrong_setup)
         if name == "unparsed_pin_table":
             environment["CHECK_SETUP"] = str(bad_table_setup)
+        if name == "routed_below_target":
+            environment["CHECK_UTILIZATION_MIN"] = "62"
         if name == "missing_documented_table":
             environment["CHECK_PIN_DOC"] = str(output / "no_pin_table.rst")
         if name == "unparsed_layout":
