@@ -2,7 +2,7 @@
 # Each level's LEF, Liberty views and netlist must name the same ports with
 # the same directions, and the LEF must keep the frozen outline.
 HANDOFF_PORTS = python3 checks/handoff_ports.py
-BANK_OUTLINE := 280 140
+BANK_OUTLINE := 270 138
 TOP_OUTLINE := 720 600
 handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
 

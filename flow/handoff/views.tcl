@@ -24,6 +24,12 @@ switch $::env(VIEW) {
     read_stage $stage $corner
     rename set_driving_cell {}
     rename set_driving_cell_in_sdc set_driving_cell
+
+    # The chip times both modes against this one view, so the scan enable is
+    # left free and the scan inputs keep their arcs, as in the partition's.
+    unset_case_analysis [get_ports -quiet scan_en]
+    unset_path_exceptions -from [get_ports -quiet scan_in*]
+
     set_wire_rc -clock -layer M5
     extract_parasitics -for_timing -ext_model_file $rules
     write_timing_model -library_name ${design}_$corner $view_file

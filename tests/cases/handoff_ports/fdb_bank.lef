@@ -8,7 +8,7 @@ END UNITS
 MACRO fdb_bank
   FOREIGN fdb_bank 0 0 ;
   CLASS BLOCK ;
-  SIZE 280 BY 140 ;
+  SIZE 270 BY 138 ;
   PIN clk
     DIRECTION INPUT ;
     USE SIGNAL ;
@@ -78,7 +78,7 @@ MACRO fdb_bank
   END VSS
   OBS
     LAYER M1 ;
-     RECT  0 0 280 140 ;
+     RECT  0 0 270 138 ;
   END
 END fdb_bank
 END LIBRARY
