@@ -70,6 +70,13 @@ from = ["ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous ring reset, asserted at once and released through its synchronizer"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_bank_a*.scan_in", "u_bank_b*.scan_in"]
+modes = ["func"]
+reason = "scan inputs, which carry no data in functional mode; with scan_en held low each partition's scan input reaches only the unselected side of its scan flops' muxes, which the partition's timing view does not show"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
