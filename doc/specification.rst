@@ -582,25 +582,22 @@ Partition
 ---------
 
 - The 13 SRAMs stand in one row along the north edge, alternately R0 and MY,
-  so the pins of each pair face one shared channel of about 8 um. The log SRAM
-  stands alone next to the pin edge, with its own channel. Capture registers,
-  hold registers and the write merge sit in the channel beside their SRAM, so
-  only the new entry travels along the bank.
+  so the pins of each pair face one shared channel of 6.5 um. The log SRAM
+  stands alone next to the pin edge, with the west channel to itself.
+- The shared channels hold the SRAMs' pin escapes and the hold buffers on
+  their inputs. The capture and hold registers sit in the band just under
+  their SRAM pair, at the channel's mouth, so only the new entry travels along
+  the bank.
 - A logic band of about 50 um along the south edge holds ECC, compare and
   select.
 - Pins are on the west short edge on M4 and M6. Signals route on M1 to M6, and
   the read and write buses cross the SRAM row on M5 and M6 between the power
   straps.
 
-Width, from the row: 13 x 16.72 = 217.4 um of macros and 6 shared pin channels
-of 8.2 um give a row of 266.6 um. With an 11 um channel at the west edge for the
-pin registers and the log SRAM's pins, the partition is 280 um wide, a multiple
-of the top's M7 strap pitch.
-
 Height. Partitions stand in rows 150 um apart, so that every instance sees the
 same bumps on the 50 um pitch, and channels may not exceed 12 um, so the height
-lies between 138 and 150 um. We use 140 um. The first estimate, from the
-utilization target of 62% with SRAMs included, was:
+lies between 138 and 150 um. The first estimate, from the utilization target of
+62% with SRAMs included, was:
 
 .. list-table::
    :header-rows: 1
@@ -617,29 +614,35 @@ utilization target of 62% with SRAMs included, was:
    * - height at 290 um width (first estimate)
      - 128 um
 
-The 0.14 um2 average is our estimate from the cell mix: about 6,000 scan flops
-(SDFHx1, 0.36 um2) for the capture, hold and pipeline registers, and about
-28,000 gates near 0.09 um2. The first outline is 290 x 140 um (2.1:1, 40,600
-um2). It leaves room for the 84 um row, the 50 um band and placement repair,
-and it is 57% utilized at the estimate. At RTL freeze the height is set again
-from the measured cell area, in steps of 10 um. At 8 or 12 ways the row holds
-7 or 10 SRAMs, and the outline is derived again to keep about 2:1.
+The first outline was 290 x 140 um, and the partition synthesized to about
+21,000 cells, well below the estimate. Release 1.0 used 280 x 140 um, which
+the SRAM row set: 13 SRAMs, six shared pin channels of 8.2 um and a west
+channel of about 11 um need 277.6 um, so the partition was 60.0% utilized,
+two points under the target.
 
-Measured so far, the partition synthesizes to about 21,000 cells with 5,965
-flops, well below the estimate. On the first outline of 290 x 140 um it
-placed at 56.6%. Because the height is fixed by the bump pitch, we narrowed it
-to 280 x 140 um (2:1).
+Width. At 1.0 the shared channels held no registers, only pin escapes and
+7 to 10% of their area in hold buffers (release 1.0, routed stage), so each
+channel gave up 1.7 um, and with six channels that is 10 um of width. The
+channel is 15 placement sites (6.48 um) between the two pin edges, which
+leaves 4.5 um of rows inside the 1 um macro halos. The row then needs 268 um,
+so the partition is 270 um wide, a multiple of the top's M7 strap pitch, and
+the west channel comes out at 9.7 um.
 
-Outline at RTL freeze. The partition's whole sign-off run (commit 694e7ee,
-SIGNOFF PASS) measures 4,536.6 um2 of standard cells and 18,258.2 um2 of SRAMs
-in a core of 38,257 um2, which is 60.0%. At the 62% target the core would be
-(18,258.2 + 4,536.6) / 0.62 = 36,766 um2, or 263 um wide at the 140 um height.
-The SRAM row with its pin channels and the west channel needs 277.6 um, so the
-row, not the cell area, sets the width: 280 um, the next multiple of the top's
-M7 strap pitch. The height stays 140 um, inside the 138 to 150 um that the row
-pitch and the 12 um channel limit allow, with 10 um channels. The partition's
-outline is fixed at 280 x 140 um, 60.0% utilized, two points under the target
-because of the SRAM row.
+Height again. With the width fixed by the row, the lowest height gives the
+highest utilization, so the partition is 138 um high, with its core top at
+136.08 um on the 2.16 um grid of rows and M4 tracks. The band under the row
+is 51 um, of which the logic covers under a third.
+
+Each channel gets a VDD and VSS strap pair on M5 near each end of its rows,
+0.3 um inside them, unless a pair of the regular 5.4 um pattern already lies
+there. The floorplan places them by query, clear of the regular pairs, and
+stops if a channel has no room for one.
+
+Outline for release 1.1. The partition is 270 x 138 um (2.0:1). Its routed
+layout holds 4,796 um2 of standard cells and taps and 18,258 um2 of SRAMs in a
+core of 36,303 um2, which is 63.5% (``make check-utilization``, routed stage of
+the release 1.1 candidate build). The routed layout had no router violations,
+and its channels hold 42 to 73 um2 of cells each, 8 to 13% of their area.
 
 Top
 ---
@@ -674,18 +677,20 @@ Top
      - 4
      - MY, R0
 
-- Width: 5 + 280 + 150 + 280 + 5 = 720 um. The west column spans x = 5 to 285
+- Width: 5 + 270 + 170 + 270 + 5 = 720 um. The west column spans x = 5 to 275
   and is mirrored so that its pin edge faces the spine, and the east column
-  spans x = 435 to 715. The spine's centre line is x = 360, on a VDD bump
+  spans x = 445 to 715. The spine's centre line is x = 360, on a VDD bump
   column.
-- Height: 5 + 4 x 140 + 3 x 10 + 5 = 600 um. Rows stand 150 um apart, with
-  10 um channels between rows and 5 um at the die edge, all within the 12 um
-  limit. The outline is 1.2:1.
+- Height: 6.1 + 4 x 138 + 3 x 12.0 + 6.0 = 600 um. Rows stand 149.95 um apart
+  (the 150 um pitch on the 0.192 um grid of the M4 and M6 tracks), with
+  11.95 um channels between rows and about 6 um at the die edge, all within
+  the 12 um limit. The outline is 1.2:1.
 - The spine is sized by its wires. A partition has 733 pins, about 700 of them
   signals into the spine. Beside each copy's dispatch and merge, the far row's
   partitions, the log buses and the sequencer buses put about 3,300 wires
-  along the spine. M3, M5 and M7 give 64 vertical tracks per um, so the 150 um
-  spine holds about 9,600, and the buses use about 35% of them.
+  along the spine. M3, M5 and M7 give 64 vertical tracks per um, so a 150 um
+  spine holds about 9,600, and the buses use about 35% of them. The 170 um
+  spine of release 1.1 holds about 10,900.
 - Copy A fills the north two rows and copy B the south two. Each copy's
   dispatch and merge sit at the middle of its half of the spine, the sequencer,
   mirror checker, aging scanner and log control at the centre, and the ring node
@@ -700,11 +705,27 @@ Top
 Outline at RTL freeze. The top's own logic measures 11,932 um2 of standard
 cells (first whole sign-off run of the top, commit 694e7ee). At 62% that asks
 for 19,245 um2, which is 32 um of spine width over the 600 um height, so the
-cell area does not set the outline. The spine's centre line must lie on a bump
-column, which allows spine widths of 50, 150 or 250 um for two 280 um columns;
-50 um gives about 3,200 vertical tracks for about 3,300 bus wires, so the
-spine is 150 um. The height follows from four partition rows on the 150 um row
-pitch. The top's outline is fixed at 720 x 600 um.
+cell area does not set the outline. The height follows from four partition
+rows on the 150 um row pitch, and the width from the bump map.
+
+Bumps must cover the whole outline on the 50 um pitch, and the spine's centre
+line must lie on a bump column with the columns placed symmetrically about it.
+With an odd number of columns N, the outer columns then stand
+W / 2 - 25 (N - 1) um from the die edges. They must stand at least 8 um in,
+so that the 16 um pad lies on the die, and at most 25 um in, so that the
+bumps reach the edge. That allows die widths of 616 to 650 um (13 columns) or
+716 to 750 um (15 columns). The two partition columns and the edge channels
+take 550 um at release 1.1 (560 um at 1.0):
+
+- 650 um leaves a 100 um spine, which would hold about 6,400 vertical tracks,
+  about twice what the buses use, but the outline would be 1.08:1 against the
+  required 1.2:1.
+- 720 um keeps the bump map of 1.0 (columns at x = 10 + 50i), the 1.2:1
+  outline and the die area goal.
+
+We keep 720 x 600 um. The 20 um that the narrower partitions return go to the
+spine, which is 170 um wide. The width is not returned to the chip because
+no die width between 650 and 716 um meets the bump rules.
 
 Cell count
 ----------
@@ -808,10 +829,11 @@ Straps and vias
      - M6
      - horizontal
      - 0.288 um
-     - a pair every 5.4 um, 0.096 um apart, 26 of each rail, from x = 1.08 to
-       278.91 um; these are the partition's supply pins. The abstract draws
-       each strap as abutting pin shapes, one around each via site of the
-       top's M7 straps (1,430 VDD and 1,456 VSS shapes), over the same metal
+     - a pair every 5.4 um, 0.096 um apart, 25 VDD and 26 VSS straps, from
+       x = 1.08 to 268.92 um; these are the partition's supply pins. The
+       abstract draws each strap as abutting pin shapes, one around each via
+       site of the top's M7 straps (1,325 VDD and 1,404 VSS shapes), over the
+       same metal
    * - top
      - M1, M2
      - horizontal
@@ -845,7 +867,7 @@ instance. The floorplan stops if a bump column lacks one of its M9 straps.
   of V6 and V8 need. A V6 site is four bars of 0.032 x 0.288 um, which the
   kit's cut classes count as 32 cuts.
 - Between the levels, the top's M7 straps cross each partition's M6 pins at
-  1,430 VDD and 1,456 VSS via sites. They lie at the same place in every
+  1,325 VDD and 1,404 VSS via sites. They lie at the same place in every
   instance's own coordinates, because the bump map and the strap pattern are
   mirror-symmetric and the rows stand three bump pitches apart.
 - The partition's own sign-off run is fed at exactly those sites
@@ -892,9 +914,9 @@ levels at 1.25 times peak for every instance.
 IR at sign-off
 --------------
 
-The partition's abstract draws each of its 26 M6 straps per rail as abutting
-pin shapes, one around each via site of the top's M7 straps: 1,430 VDD and
-1,456 VSS shapes over the same metal (``flow/fdb_bank/supply_pins.py``).
+The partition's abstract draws each of its M6 straps (25 VDD, 26 VSS) as
+abutting pin shapes, one around each via site of the top's M7 straps: 1,325
+VDD and 1,404 VSS shapes over the same metal (``flow/fdb_bank/supply_pins.py``).
 Sign-off's IR analysis of the top ties a hardened block's supply to the middle
 of each of its pin shapes, so it now draws an instance's current (132 mA at
 the workload) into the top's grid at every via site, where the partition's own
@@ -903,11 +925,13 @@ via site. With each strap drawn as one shape (layout of commit f8b1237), the
 analysis drew the whole current along one line across the instance's centre
 and read VSS 4.45% and VDD 2.17%.
 
-In the release 1.0 run (commit 9298c79) the analysis reads VDD 0.915%
-(6.40 mV, at a hold buffer at the west edge, x = 0.3 um, y = 449.0 um) and VSS
-0.583% (4.08 mV, at a clock buffer in the spine at x = 320.1 um, y =
-453.6 um), against the top's 1.6% share. At the partitions it reads 0.87 to
-0.94 mV on VDD and 0.78 to 0.81 mV on VSS.
+In the run of the release 1.1 layout (development build of commit 9b0ac47)
+the analysis reads VDD 0.997% (6.98 mV) and VSS 0.613% (4.29 mV) against the
+top's 1.6% share. At release 1.0 it read VDD 0.915% and VSS 0.583%. At the
+partitions it reads 1.10 to 1.16 mV on VDD and 0.71 to 0.73 mV on VSS. The
+partition's own run, fed at its 1,325 VDD and 1,404 VSS via sites, reads
+VDD 0.513% (3.59 mV) and VSS 0.446% (3.12 mV) against its 0.8% share (0.38%
+and 0.40% at 1.0, over the wider outline).
 
 The analysis joins an instance's pin shapes in one node, as if the partition's
 grid conducted ideally between its via sites, so its figure bounds the top's
@@ -922,101 +946,122 @@ above their own. It solves each rail twice.
 - Drawn as the analysis draws it, each partition's current at one node tied
   to the middle of every pin shape, the solver must come within 10% or
   0.5 mV of the analysis at every instance, or it is not used. It reads
-  0.24 to 0.27 mV above the analysis on VDD and 0.36 to 0.42 mV on VSS. At
-  drops under 1 mV that is 27 to 53%, so only the 0.5 mV floor holds.
+  0.18 to 0.19 mV above the analysis on VDD (16 to 17%) and 0.44 to 0.46 mV
+  on VSS, where at drops under 1 mV that is 60 to 65%, so on VSS only the
+  0.5 mV floor holds.
 - With the current shared among the vias, it gives the top's drop at each
   instance. For the top's own cells it adds the drop below M7 (via stacks and
   M1/M2 rails), which it takes from the analysis' voltage map: the analysis'
   drop at each cell less the solver's M7 drop at the same cell in the first
-  solution, at most 3.84 mV on VDD and 2.02 mV on VSS.
+  solution, at most 4.18 mV on VDD and 2.35 mV on VSS.
 
-The table gives sign-off's figure and the solver's at the workload, and the
-solver's restated at 1.25 times peak power with the partition's own drop, its
-worse rail 0.405% (VSS), added to both rails. The limits are 1.6% for the
-top's share at the workload and 3% at 1.25 times peak. Sources: both levels'
-whole sign-off runs of the release 1.0 run and ``make check-ir-distributed``
-on them. ``make check-ir`` restates sign-off's own figures at 1.25 times peak
-in the same way: at most 1.144% (the top's own cells, VDD).
+The table gives each bound at the workload and restated at 1.25 times peak
+power with the partition's own drop added. Sign-off's restatement
+(``make check-ir``) adds the partition's drop of the same rail. The solver's
+(``make check-ir-distributed``) adds the partition's worse rail, 0.513%
+(VDD), to both. The limits are 1.6% for the top's share at the workload and
+3% at 1.25 times peak. Every figure comes from both levels' sign-off runs of
+commit 9b0ac47 and the two checks on them.
 
-.. list-table:: Static IR drop per rail, release 1.0 run
+.. list-table:: Static IR drop per rail, release 1.1 layout (commit 9b0ac47)
    :header-rows: 1
-   :widths: 19 13 13 14 13 13 15
+   :widths: 16 10 11 10 11 10 11 10 11
 
    * - Instance
      - VDD, sign-off
+     - VDD, sign-off at 1.25 x
      - VDD, solver
      - VDD, solver at 1.25 x
      - VSS, sign-off
+     - VSS, sign-off at 1.25 x
      - VSS, solver
      - VSS, solver at 1.25 x
    * - ``u_bank_a0``
-     - 0.126%
-     - 0.867%
-     - 1.589%
-     - 0.116%
-     - 0.754%
-     - 1.449%
+     - 0.160%
+     - 0.841%
+     - 0.892%
+     - 1.756%
+     - 0.101%
+     - 0.685%
+     - 0.781%
+     - 1.617%
    * - ``u_bank_a1``
-     - 0.124%
-     - 0.828%
-     - 1.541%
-     - 0.116%
-     - 0.753%
-     - 1.448%
+     - 0.157%
+     - 0.838%
+     - 0.883%
+     - 1.745%
+     - 0.101%
+     - 0.684%
+     - 0.780%
+     - 1.616%
    * - ``u_bank_a2``
-     - 0.129%
-     - 0.837%
-     - 1.552%
-     - 0.113%
-     - 0.754%
-     - 1.448%
+     - 0.160%
+     - 0.842%
+     - 0.888%
+     - 1.751%
+     - 0.104%
+     - 0.688%
+     - 0.780%
+     - 1.616%
    * - ``u_bank_a3``
-     - 0.124%
-     - 0.828%
-     - 1.542%
-     - 0.111%
-     - 0.754%
-     - 1.448%
+     - 0.157%
+     - 0.838%
+     - 0.884%
+     - 1.746%
+     - 0.103%
+     - 0.687%
+     - 0.780%
+     - 1.616%
    * - ``u_bank_b0``
-     - 0.134%
+     - 0.166%
      - 0.847%
-     - 1.565%
-     - 0.114%
-     - 0.755%
-     - 1.450%
+     - 0.892%
+     - 1.757%
+     - 0.104%
+     - 0.688%
+     - 0.781%
+     - 1.618%
    * - ``u_bank_b1``
-     - 0.127%
-     - 0.828%
-     - 1.541%
-     - 0.113%
-     - 0.754%
-     - 1.448%
+     - 0.159%
+     - 0.839%
+     - 0.884%
+     - 1.746%
+     - 0.101%
+     - 0.685%
+     - 0.780%
+     - 1.616%
    * - ``u_bank_b2``
-     - 0.129%
-     - 0.835%
-     - 1.550%
-     - 0.111%
-     - 0.755%
-     - 1.450%
+     - 0.160%
+     - 0.842%
+     - 0.890%
+     - 1.754%
+     - 0.101%
+     - 0.685%
+     - 0.780%
+     - 1.616%
    * - ``u_bank_b3``
-     - 0.127%
-     - 0.828%
-     - 1.541%
-     - 0.111%
-     - 0.755%
-     - 1.450%
+     - 0.159%
+     - 0.840%
+     - 0.890%
+     - 1.753%
+     - 0.101%
+     - 0.685%
+     - 0.780%
+     - 1.616%
    * - top's own cells
-     - 0.915%
-     - 1.519%
-     - 1.899%
-     - 0.583%
-     - 0.656%
-     - 0.821%
+     - 0.997%
+     - 1.247%
+     - 1.493%
+     - 1.867%
+     - 0.613%
+     - 0.767%
+     - 0.767%
+     - 0.959%
 
-The top's own cells on VDD are the closest to their share. The worst is the
-same port hold buffer at the west edge of the die (x = 0.3 um), west of the
-first VDD bump column, with 6.8 mV on M7 and 3.8 mV below it in the solver.
-The solver leaves out electromigration, and the partition's own drop is taken
+The top's own cells on VDD are the closest to their share, at 1.493% in the
+solver. The worst is a port hold buffer (``hold28570``) at the die's west
+edge, west of the first VDD bump column, with 6.48 mV on M7 and 3.97 mV below
+it in the solver. The solver leaves out electromigration, and the partition's own drop is taken
 from its run at one instance's feed, not from a run of all eight together.
 
 Power estimate
@@ -1139,10 +1184,48 @@ peak for every instance.
 Results
 -------
 
-The figures of release 1.0, a whole ``make signoff`` of both levels from a
-clean checkout of commit 9298c79 into an empty build folder, are kept in the
-README's table of targets, and the run itself in ``runs/``. Both levels give
-SIGNOFF PASS, the partition with 29 checks and the top with 30, IR among them
-(IR at sign-off). The partition's utilization target is not met: 60.0%
-against 62%, because the SRAM row and its pin channels set the width (see
-Partition).
+Release 1.0, a whole ``make signoff`` of both levels from a clean checkout
+of commit 9298c79 into an empty build folder, gives SIGNOFF PASS on the
+partition with 29 checks and on the top with 30, IR among them. Its
+partition is 60.0% utilized against the 62% target.
+
+The layout of release 1.1 (commit 9b0ac47, development build) meets the
+utilization target at 63.5% (see Partition). Its figures are in the README's
+table of targets and the runs in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure, sign-off unless noted
+     - Partition
+     - Top
+     - Flat (flow's extraction)
+   * - worst setup, func, SS
+     - +14.5 ps
+     - +7.6 ps
+     - +13.6 ps
+   * - endpoints under 10 ps, func, SS
+     - 0
+     - 2
+     - 0
+   * - worst setup, shift, SS
+     - +7,266 ps
+     - +72.0 ps
+     - +75.5 ps
+   * - worst hold, both modes, FF
+     - +10.9 ps
+     - +9.4 ps
+     - +9.4 ps
+
+The aim of +10 ps of setup is met on the partition and in flat timing, and
+missed at the top's sign-off by 2.4 ps. The flow repairs against its own
+extraction, which reads the top's clock trunk 11 to 16% lighter than
+sign-off's. Sign-off then places the top's registers deep in the tree up to
+45 ps later, and the partitions' clock pins about 27 ps later, so paths from
+the top into the partitions lose up to 26 ps between the flow and sign-off
+(``u_log.lg_wdata[125]`` to ``u_bank_a1``: +33.4 ps on the flow's extraction,
++7.5 ps on sign-off's, both timed by the flow). Flat timing reads the flow's
+extraction too. Run on sign-off's extraction of both levels instead
+(``make check-flat`` with ``FLAT_TOP_SPEF`` and ``FLAT_BANK_SPEF`` set to
+sign-off's slow-corner files), it reads +8.7 ps of setup and +9.4 ps of hold.
