@@ -97,11 +97,31 @@ clock pin only 27.2 ps later. Along the clock tree the trunk nets carry 11 to
 tree adds 2 to 8 ps. The flow repaired these paths to its margin against
 its own figures.
 
-What we would do next is to repair the top's routed stage against
-parasitics that agree with sign-off's, from an extraction of the routed
-layout like sign-off's, or else to raise the top's setup margin by the
-largest gap seen (about 26 ps) on the paths from deep registers into the
-partitions. Neither was run.
+We then extracted the top's routed stage (``9_eco``) in scratch sessions and
+timed both paths in the flow's timing session on each result:
+
+==============================================  ===================  ====================
+Extraction                                      ``lg_wdata[125]``    ``g_entry[2]`` ENA
+==============================================  ===================  ====================
+The flow's (layout program, platform rules)     +33.4 ps             +17.0 ps
+The same, every net priced exactly              +33.4 ps             +17.0 ps
+The same, with cut resistances on the vias      +33.4 ps             +17.0 ps
+The same, with resistance from the LEF          +27.0 ps             +14.9 ps
+OpenROAD, platform rules, no via resistance     +28.0 ps             +18.3 ps
+OpenROAD, platform rules, via resistances       +7.5 ps              +8.7 ps
+Sign-off's own                                  +7.5 ps              +8.7 ps
+==============================================  ===================  ====================
+
+The via resistances (17.2 ohm a cut on V1 to V3, 11.8 on V4 and V5, 8.2 on
+V6 and V7, the platform's values) account for about 20 ps of the first
+path's 26. The layout program's extraction leaves them out, and setting them
+on the technology's cut layers does not change its result. The rules file
+holds no via values.
+
+What we would do next is to time and repair the top's routed stage on an
+extraction that counts the vias, as sign-off's does, or else to raise the
+top's setup margin by the largest gap seen (about 26 ps) on the paths from
+deep registers into the partitions. Neither was run.
 
 Not checked
 -----------
