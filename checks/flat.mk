@@ -89,7 +89,9 @@ check-selftest-flat:
 	FLAT_STEP=summary FLAT_PENDING=$(FLAT_CASES)/pending_empty \
 		python3 checks/expect.py $(FLAT_CASES)/summaries.json --logs $(FLAT_SELFTEST)/summaries -- sh -c \
 		'FLAT_SUMMARY=$(FLAT_SELFTEST)/{name}.summary.txt tclsh checks/flat_timing.tcl'
-	$(CORR_ENV) CORR_MODE=func CORR_CORNER=slow \
+	CORR_TOP_NETLIST=$(FLAT_CASES)/oregano_fdb_small.v CORR_TOP_SPEF=$(FLAT_CASES)/oregano_fdb_small.spef \
+	CORR_TOP_DB=$(CORR_CASES)/top_present.txt CORR_BANK_NETLIST=$(FLAT_CASES)/fdb_bank_small.v \
+	CORR_BANK_SPEF=$(FLAT_CASES)/fdb_bank_small.spef CORR_BANK_VIEWS=$(CORR_CASES) CORR_MODE=func CORR_CORNER=slow \
 		python3 checks/expect.py $(CORR_CASES)/sessions.json --logs $(FLAT_SELFTEST)/correlation -- sh -c \
 		'CORR_RESULTS=$(FLAT_SELFTEST)/{name}.correlation.txt $(call run_pnr,checks/correlation.tcl,$(FLAT_SELFTEST)/{name}.correlation.log); \
 		status=$$?; cat $(FLAT_SELFTEST)/{name}.correlation.txt; exit $$status'
