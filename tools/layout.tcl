@@ -21,3 +21,20 @@ proc repair_extracted {hold_margin rules drc_report {slew_margin ""} {setup_marg
     repair_routed_timing -setup_margin $setup_margin -design_args [list -slew_margin $slew_margin] {*}$common
   }
 }
+
+# EXTRACTION WITH VIA RESISTANCE
+# The layout program's extraction leaves the cut layers' resistance out, with
+# the technology's cut resistance set and with every option tried (README.rst,
+# Layout hooks). OpenROAD extracts the stage's DEF in a session of its own by
+# flow/common/extract.tcl, with the platform's via values, and the result is
+# read back. Where the design has changed since the stage was written, the
+# caller writes the DEF first.
+proc extract_with_vias {def spef log} {
+  file delete $spef
+  exec -ignorestderr env -u LAYOUT_PROCS EXTRACT_DEF=$def EXTRACT_SPEF=$spef \
+    openroad -exit -no_init -no_splash -threads 1 -log $log flow/common/extract.tcl > /dev/null
+  if {![file isfile $spef]} {
+    error "extraction with via resistance wrote no $spef (see $log)"
+  }
+  read_spef $spef
+}
