@@ -21,7 +21,7 @@ $(STAMPS)/%: FORCE
 
 json_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
-FLOW_COMMON := flow/common/platform.tcl tools/layout.tcl
+FLOW_COMMON := flow/common/platform.tcl flow/common/extract.tcl tools/layout.tcl
 
 include $(sort $(wildcard flow/*/rules.mk))
 include checks/rules.mk

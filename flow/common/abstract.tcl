@@ -34,7 +34,8 @@ switch $::env(VIEW) {
       set_wire_rc -clock -layer M5
     }
     if {$::env(ROUTED)} {
-      extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+      # With the cut layers' resistance, as in the level's routed timing
+      extract_with_vias $results/$stage.def $results/${stage}_lib_$corner.spef $results/logs/lib_${corner}_extract.log
     } else {
       estimate_parasitics -placement
     }

@@ -1,7 +1,7 @@
 source $::env(FLOW_SETUP)
 
 # One corner, slow unless named, with derates and uncertainty from the constraints. Clocks are ideal
-# until the tree is built, and wires are extracted once they are routed.
+# until the tree is built, and wires are extracted once they are routed, with the vias' resistance.
 set stage $::env(STAGE)
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set suffix [expr {$corner eq "slow" ? "" : "_$corner"}]
@@ -11,9 +11,8 @@ if {$::clock_tree_built} {
   set_wire_rc -clock -layer M5
 }
 if {$::env(ROUTED)} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $results/$stage$suffix.spef
-  read_spef $results/$stage$suffix.spef
+  # Extracted with the cut layers' resistance, which the layout program's own extraction leaves out.
+  extract_with_vias $results/$stage.def $results/$stage$suffix.spef $results/logs/${stage}_extract$suffix.log
 } else {
   estimate_parasitics -placement
 }

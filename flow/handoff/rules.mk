@@ -2,8 +2,8 @@
 # Both levels' layout, abstract, timing views, netlist, parasitics and
 # constraints, taken from the routed stage (the GDS from the final stage) into
 # one folder with a manifest. Each timing view is written in a session that
-# holds only its own corner. Each level is extracted once, in a session of
-# HANDOFF_SPEF_CORNER, and that one result is written as every corner's SPEF.
+# holds only its own corner. Each level is extracted once, with the vias'
+# resistance, and that one result is written as every corner's SPEF.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_LEVELS := fdb_bank oregano_fdb
 HANDOFF_CORNERS := slow typical fast
@@ -49,6 +49,7 @@ $(HANDOFF)/fdb_bank/fdb_bank.v: $$(BANK)/$$(EQUIV_BANK_STAGE).v
 $(call handoff_spefs,fdb_bank) &: $(BANK)/$(BANK_VIEW_STAGE).odb $(call stamps,$(BANK_SETUP) flow/handoff/views.tcl)
 	@mkdir -p $(@D) $(HANDOFF)/logs
 	$(BANK_ENV) STAGE=$(BANK_VIEW_STAGE) VIEW=spef CORNER=$(HANDOFF_SPEF_CORNER) VIEW_FILES='$(call handoff_spefs,fdb_bank)' \
+		VIEW_LOG=$(HANDOFF)/logs/fdb_bank_spef_extract.log \
 		$(call run_pnr,flow/handoff/views.tcl,$(HANDOFF)/logs/fdb_bank_spef.log)
 
 $(HANDOFF)/fdb_bank/fdb_bank_%.sdc: $(BANK)/$(BANK_VIEW_STAGE).odb $(call stamps,$(BANK_SETUP) flow/handoff/views.tcl)
@@ -76,12 +77,14 @@ $(HANDOFF)/oregano_fdb/oregano_fdb_%.lib: $$(TOP)/$$(TOP_VIEW_STAGE).odb $$(call
 		$$(call stamps,$$(TOP_SETUP) flow/handoff/views.tcl)
 	@mkdir -p $(@D) $(HANDOFF)/logs
 	$(TOP_ENV) STAGE=$(TOP_VIEW_STAGE) VIEW=lib CORNER=$* VIEW_FILE=$@ \
+		VIEW_SPEF=$(HANDOFF)/logs/oregano_fdb_lib_$*.spef VIEW_LOG=$(HANDOFF)/logs/oregano_fdb_lib_$*_extract.log \
 		$(call run_pnr,flow/handoff/views.tcl,$(HANDOFF)/logs/oregano_fdb_lib_$*.log)
 
 $(call handoff_spefs,oregano_fdb) &: $$(TOP)/$$(TOP_VIEW_STAGE).odb $$(call bank_lib,$(HANDOFF_SPEF_CORNER)) \
 		$$(call stamps,$$(TOP_SETUP) flow/handoff/views.tcl)
 	@mkdir -p $(@D) $(HANDOFF)/logs
 	$(TOP_ENV) STAGE=$(TOP_VIEW_STAGE) VIEW=spef CORNER=$(HANDOFF_SPEF_CORNER) VIEW_FILES='$(call handoff_spefs,oregano_fdb)' \
+		VIEW_LOG=$(HANDOFF)/logs/oregano_fdb_spef_extract.log \
 		$(call run_pnr,flow/handoff/views.tcl,$(HANDOFF)/logs/oregano_fdb_spef.log)
 
 $(HANDOFF)/oregano_fdb/oregano_fdb_%.sdc: $$(TOP)/$$(TOP_VIEW_STAGE).odb $$(TOP_BANK_LIB) \

@@ -2,7 +2,6 @@ source $::env(FLOW_SETUP)
 
 set stage $::env(STAGE)
 set view_file [expr {[info exists ::env(VIEW_FILE)] ? $::env(VIEW_FILE) : ""}]
-set rules $platform_dir/rcx_patterns.rules
 
 # Hand-off views come from a routed stage, so the clock tree is always built.
 set ::clock_tree_built 1
@@ -31,19 +30,19 @@ switch $::env(VIEW) {
     unset_path_exceptions -from [get_ports -quiet scan_in*]
 
     set_wire_rc -clock -layer M5
-    extract_parasitics -for_timing -ext_model_file $rules
+    extract_with_vias $results/$stage.def $::env(VIEW_SPEF) $::env(VIEW_LOG)
     write_timing_model -library_name ${design}_$corner $view_file
   }
   spef {
     # PARASITICS
     # One set of extraction rules serves every corner, so the layout is
-    # extracted once and that result is written as each corner's file. The
-    # extraction changes slightly with the cell libraries in the session, so
-    # it runs at the slow corner, as the flow's own timing does.
+    # extracted once, with the cut layers' resistance, and that result is
+    # written as each corner's file.
     read_stage $stage $::env(CORNER)
-    extract_parasitics -ext_model_file $rules
-    foreach file $::env(VIEW_FILES) {
-      write_spef $file
+    set files $::env(VIEW_FILES)
+    extract_with_vias $results/$stage.def [lindex $files 0] $::env(VIEW_LOG)
+    foreach file [lrange $files 1 end] {
+      file copy -force [lindex $files 0] $file
     }
   }
   sdc {

@@ -14,6 +14,39 @@ set rules $platform_dir/rcx_patterns.rules
 free_held_port scan_en
 repair_extracted $eco_hold_margin $rules $reports/9_eco_drc.rpt $slew_margin $setup_margin
 
+# SETUP ON WIRES WITH VIA RESISTANCE
+# The repair above times the layout program's own extraction, which leaves the
+# cut layers' resistance out. On the long wires from the top's registers to
+# the partitions that hid up to 20 ps, and sign-off counts it. Each round
+# extracts the design with the vias' resistance, repairs setup to the margin
+# on that extraction, and routes the changed nets again. The rounds end once
+# the margin is met, after a round that gains nothing, or after three.
+proc extract_eco {} {
+  global results
+  write_def $results/9_eco_vias.def
+  extract_with_vias $results/9_eco_vias.def $results/9_eco_vias.spef $results/logs/9_eco_extract.log
+}
+proc setup_ps {} {
+  sta::time_sta_ui [sta::worst_slack_cmd max]
+}
+extract_eco
+for {set round 1} {$round <= 3} {incr round} {
+  set before [setup_ps]
+  puts [format "via round %d: setup %.1f ps, hold %.1f ps" $round $before [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  if {$before >= $setup_margin} break
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $reports/9_eco_drc.rpt
+  extract_eco
+  if {[setup_ps] <= $before} {
+    puts [format "via round %d gained nothing: setup %.1f ps" $round [setup_ps]]
+    break
+  }
+}
+puts [format "after the via rounds: setup %.1f ps, hold %.1f ps" [setup_ps] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
 # INPUT PORT HOLD BUFFERS
 # Hold repair before routing pads some input port paths with more buffers
 # than their routed hold needs, and setup repair never takes a hold buffer
@@ -40,9 +73,8 @@ proc path_buffers {end path_delay corner file} {
   list $slack $buffers
 }
 
-extract_parasitics -ext_model_file $rules
-write_spef $results/9_eco_ports.spef
-read_spef $results/9_eco_ports.spef
+# The paths are read on the extraction with the vias' resistance, which the
+# rounds above leave in place.
 set path_file $reports/9_eco_port_path.txt
 set taken {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
@@ -71,6 +103,12 @@ if {[llength $taken] > 0} {
   global_route -end_incremental
   detailed_route -output_drc $reports/9_eco_drc.rpt
 }
+
+# FUNCTIONAL HOLD
+# The setup rounds resize cells on the extraction with vias; hold is checked
+# again on the layout program's extraction, which reads hold no better than
+# the one with vias, and repaired where a resize took it under the margin.
+repair_extracted $eco_hold_margin $rules $reports/9_eco_drc.rpt
 
 switch_mode shift $shift_sdc_file
 repair_extracted $eco_hold_margin $rules $reports/9_eco_drc.rpt
