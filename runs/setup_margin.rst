@@ -118,10 +118,49 @@ path's 26. The layout program's extraction leaves them out, and setting them
 on the technology's cut layers does not change its result. The rules file
 holds no via values.
 
-What we would do next is to time and repair the top's routed stage on an
-extraction that counts the vias, as sign-off's does, or else to raise the
-top's setup margin by the largest gap seen (about 26 ps) on the paths from
-deep registers into the partitions. Neither was run.
+Extraction with via resistance
+------------------------------
+
+Since commit bff9fc9 every routed timing of the flow reads OpenROAD's
+extraction with the platform's via values (``flow/common/extract.tcl``; the
+tools' README gives the comparison that led to it): the stage reports, the
+partition's timing views, the hand-off parasitics and views, and through them
+flat timing and the correlation check. The layout program's own repair rounds
+on the routed stage still extract without the vias, so the top's ECO follows
+them with up to three rounds that extract with the vias, repair setup to the
+15 ps margin on that extraction (``repair_timing -setup``) and route the
+changed nets again, and then repairs functional hold once more on the layout
+program's extraction. The partition's ECO is unchanged.
+
+The partition's views moved by about 5 ps (its clock tree is slower with the
+vias, so the setup values at its inputs fell: ``lg_wdata[125]`` from -133.3
+to -138.8 ps at the smallest slew). The top was built again from synthesis
+on the new views and came out as a different layout. On the build of commit
+bff9fc9, its routed repair ended at +15.2 ps by its own extraction, and the
+first round with the vias read +19.6 ps of setup and +9.8 ps of hold, so no
+round had to run. The worst path of the earlier layout
+(``u_log.lg_wdata[125]`` to ``u_bank_a1``) has +156 ps on this one, since
+the launching register's clock and its four repeaters lie elsewhere.
+
+=============================================  ================  ================
+Figure, build of commit bff9fc9                 Setup (SS)        Hold (FF)
+=============================================  ================  ================
+Partition, flow report with vias                +19.7 ps          +10.9 ps
+Top, flow report with vias                      +22.6 ps          +9.8 ps
+Top, the layout program's extraction            +15.8 ps          not read
+Flat timing, functional                         +22.6 ps          +9.8 ps
+Flat timing, shift                              +130.3 ps         +9.8 ps
+Top, sign-off slack, functional                 +23.3 ps          +9.8 ps
+=============================================  ================  ================
+
+The top's flow report and sign-off now agree within 0.7 ps at the worst
+endpoint (``u_sequencer.p_count[0]``, +23.4 ps in the flow's report). The
+partition's flow report reads +19.7 ps at ``u_update_gate``'s enable, which
+sign-off reads at +14.5 ps on the same layout as before. That endpoint is an
+input port path into a clock gate; where the 5 ps between the two arise was
+not looked into. The sign-off figures are those of
+the top's run with ``--only`` on the timing and figure checks; the release
+run gives the full runs.
 
 Not checked
 -----------

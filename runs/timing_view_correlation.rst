@@ -160,6 +160,33 @@ of both levels reads +8.7 ps of setup against +13.6 ps on the flow's. The
 cause lies in the extraction of the top's clock nets and is not fixed; the
 run record on the setup margin gives the figures.
 
+The cause was found later: the flow's extraction left out the resistance of
+the vias, which sign-off's counts (the run record on the setup margin has
+the comparison). The larger clock net capacitance above did not decide it.
+
+With the extraction with via resistance
+---------------------------------------
+
+Since commit bff9fc9 the partition's views, the hand-off parasitics and the
+flow's routed SPEF files, which flat timing reads, come from an extraction
+with the platform's via values. ``make check-correlation`` on the build of
+commit bff9fc9, view-based slack less flat slack, largest in size per class:
+
+======  ======  =====  ===========  ===========  ============  ===========
+Mode    Corner  Check  Partition    Partition    Top regs      Top ports
+                       inputs       outputs      behind them
+======  ======  =====  ===========  ===========  ============  ===========
+func    slow    setup  -3.8 ps      -2.6 ps      -2.6 ps       0.0 ps
+func    fast    hold   +4.3 ps      -2.5 ps      -2.5 ps       0.0 ps
+shift   slow    setup  -3.8 ps      -2.6 ps      -2.6 ps       -2.0 ps
+shift   fast    hold   +4.3 ps      -2.7 ps      -2.7 ps       -2.7 ps
+======  ======  =====  ===========  ===========  ============  ===========
+
+The largest difference is 3.8 ps at setup (``u_bank_a1/up_way[2]``) and
+4.3 ps at hold (``u_bank_b0/up_way[2]``), both at partition inputs with over
+88 ps of slack. The views reach the partitions' ``clk`` pins at most 1.3 ps
+later than flat timing (``u_bank_b2``). The check passes.
+
 Hand-off SPEF per corner
 ------------------------
 
@@ -191,6 +218,10 @@ the three files of each level are then identical, equal to the release's
 slow files and to ``9_eco.spef``, which the flow's timing and flat timing
 read.
 
+Since commit bff9fc9 that one extraction is OpenROAD's with the via values,
+written once and copied for the other corners, so the files are identical by
+construction.
+
 Not run or not checked
 ----------------------
 
@@ -199,8 +230,9 @@ Not run or not checked
   sign-off runs of commit 6cd34b9 read.
 - The sequencer figures of the earlier run (+1.8 and +22.8 ps) could not be
   reproduced, since that build no longer exists.
-- Sign-off's own extraction and clock figures were not compared with the
-  flow's.
+- Sign-off's own extraction was compared with the flow's by slack at the
+  top's worst endpoints only (the run record on the setup margin), not net
+  by net.
 - Slack of paths that end at an SRAM rests on its typical view with a
   derate and is an estimate. The largest differences above end at registers.
 - ``make check-handoff`` was not run on the release 1.0 data with the new
