@@ -732,61 +732,71 @@ Cell count
 
 The plan was about 34,000 cells for a partition and about 32,000 for the top's
 own logic, about 300,000 placed cells in all. With 16 ways per bucket, the top
-of its range, the routed layout of release 1.0 (commit 9298c79) measures the
-following.
+of its range, the routed layout of release 1.1 (sign-off runs of the
+clean-clone build of commit c6c2700) measures the following, with release
+1.0's placed counts (commit 9298c79) beside it.
 Placed counts are sign-off's: every standard cell with the clock tree, scan,
-hold, repair and port buffers, without fill, taps and macros.
+hold, repair and port buffers, without fill, taps and macros. The top's
+1.1 counts are the flow's, whose counting gives sign-off's figures exactly on
+the partition; the top's sign-off figures had not been written.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 24 14 14 14 14 14
 
    * - Level
      - Plan
      - Synthesized
      - Placed
+     - Placed at 1.0
      - Flops
    * - ``fdb_bank``, one instance
      - 34,000
      - 20,951
+     - 29,661
      - 28,688
      - 5,965
    * - ``fdb_bank``, eight instances
      - 272,000
      - 167,608
+     - 237,288
      - 229,504
      - 47,720
    * - ``oregano_fdb``, own logic
      - 32,000
-     - 52,981
+     - 52,929
+     - 76,941
      - 76,108
      - 16,133
    * - total
      - 304,000
-     - 220,589
+     - 220,537
+     - 314,229
      - 305,612
      - 63,853
 
-The placed total lies within 2% of the plan, but the two levels miss it in
+The placed total lies 3.4% over the plan, and the two levels miss it in
 opposite directions.
 
 - The partition has the planned flops (5,965 against about 6,000), but about
   15,000 other cells at synthesis against the planned 28,000. The mapper uses
   wide complex gates: 5,292 of them are AO, OA, AOI and OAI cells, among them
   1,426 of the eight-input AO332 and OA332. The average cell is 0.158 um2,
-  not 0.14, so the cell area (4,537 um2) came within 5% of the planned 4,760
-  while the count did not. Layout adds 8,146 cells (28% of the placed count),
-  mostly hold buffers (4,600) and rebuffering (2,114).
+  not 0.14, so the cell area (4,537 um2 at 1.0) came within 5% of the planned
+  4,760 while the count did not. Layout adds 8,710 cells (29% of the placed
+  count), mostly hold buffers (5,655) and rebuffering (1,975); the 15 ps setup
+  margin of release 1.1 added 973 cells to 1.0's count.
 - The top's own logic has 16,133 flops, where the first plan's 18 scan
-  chains held at most 7,200. The sequencer (5,096, its 16-entry queue alone 1,952), the ring node's
-  three crossing FIFOs (3,191), the two merges (3,478), the mirror checker
-  (1,083) and the two dispatches (1,987) hold most of them. Per flop the top is
-  no denser than the partition (2.3 other cells a flop against 2.5). Layout
-  adds 23,127 cells (30% of the placed count), most of them buffers on the
-  spine's long nets (13,695), hold buffers (7,240) and the clock tree (1,388).
+  chains held at most 7,200. The sequencer (5,096, its 16-entry queue alone
+  1,952), the ring node's three crossing FIFOs (3,191), the two merges
+  (3,478), the mirror checker (1,083) and the two dispatches (1,987) hold
+  most of them. Per flop the top is no denser than the partition. Layout adds
+  24,012 (31% of the placed count) cells, most of them buffers on the spine's long nets (14,687: load,
+  length and rebuffering), hold buffers (7,460) and the clock tree (1,211).
 
-The taps add 5,883 cells to a partition and 11,116 to the top, 363,792 cells
-with them. Nothing was added or removed to reach a size.
+The buffer counts are by instance name in the routed netlists of the same
+build. The taps add 5,729 cells to a partition and 12,504 to the top, 372,565
+cells with them. Nothing was added or removed to reach a size.
 
 Power grid
 ==========
@@ -925,7 +935,12 @@ via site. With each strap drawn as one shape (layout of commit f8b1237), the
 analysis drew the whole current along one line across the instance's centre
 and read VSS 4.45% and VDD 2.17%.
 
-In the run of the release 1.1 layout (development build of commit 9b0ac47)
+The figures of this section are those of the layout of commit 9b0ac47. The
+top was built again at commit bff9fc9 on the partition's new views (the
+partition's layout did not change), and the top's IR on that layout has not
+been read yet: its sign-off run had not reached IR when this was written.
+
+In the run of the layout of commit 9b0ac47 (development build)
 the analysis reads VDD 0.997% (6.98 mV) and VSS 0.613% (4.29 mV) against the
 top's 1.6% share. At release 1.0 it read VDD 0.915% and VSS 0.583%. At the
 partitions it reads 1.10 to 1.16 mV on VDD and 0.71 to 0.73 mV on VSS. The
@@ -1189,9 +1204,15 @@ of commit 9298c79 into an empty build folder, gives SIGNOFF PASS on the
 partition with 29 checks and on the top with 30, IR among them. Its
 partition is 60.0% utilized against the 62% target.
 
-The layout of release 1.1 (commit 9b0ac47, development build) meets the
-utilization target at 63.5% (see Partition). Its figures are in the README's
-table of targets and the runs in ``runs/``.
+The layout of release 1.1, built by ``make signoff`` from a clean clone of
+commit c6c2700 into an empty build folder and signed off there with
+``--record`` on each level, gives SIGNOFF PASS on the partition with 27
+checks (``lock`` and ``record`` not applicable in that clone). The top's run
+had passed every check that had ended when this was written, its timing
+among them; its IR, routing and DRC checks had not ended. The release runs
+with ``--release`` are still to be made. Its partition is 63.5% utilized as
+routed (see Partition). Top figures below are from the top's timing reports
+of that run, flat figures from ``make check-flat`` on the same build.
 
 .. list-table::
    :header-rows: 1
@@ -1203,29 +1224,25 @@ table of targets and the runs in ``runs/``.
      - Flat (flow's extraction)
    * - worst setup, func, SS
      - +14.5 ps
-     - +7.6 ps
-     - +13.6 ps
+     - +23.3 ps
+     - +22.6 ps
    * - endpoints under 10 ps, func, SS
      - 0
-     - 2
+     - 0
      - 0
    * - worst setup, shift, SS
-     - +7,266 ps
-     - +72.0 ps
-     - +75.5 ps
+     - +7,242 ps
+     - +130.4 ps
+     - +130.3 ps
    * - worst hold, both modes, FF
      - +10.9 ps
-     - +9.4 ps
-     - +9.4 ps
+     - +9.8 ps
+     - +9.8 ps
 
-The aim of +10 ps of setup is met on the partition and in flat timing, and
-missed at the top's sign-off by 2.4 ps. The flow repairs against its own
-extraction, which reads the top's clock trunk 11 to 16% lighter than
-sign-off's. Sign-off then places the top's registers deep in the tree up to
-45 ps later, and the partitions' clock pins about 27 ps later, so paths from
-the top into the partitions lose up to 26 ps between the flow and sign-off
-(``u_log.lg_wdata[125]`` to ``u_bank_a1``: +33.4 ps on the flow's extraction,
-+7.5 ps on sign-off's, both timed by the flow). Flat timing reads the flow's
-extraction too. Run on sign-off's extraction of both levels instead
-(``make check-flat`` with ``FLAT_TOP_SPEF`` and ``FLAT_BANK_SPEF`` set to
-sign-off's slow-corner files), it reads +8.7 ps of setup and +9.4 ps of hold.
+The aim of +10 ps of setup is met on both levels and in flat timing, in both
+modes. Every routed timing of the flow, flat timing among them, reads an
+extraction that counts the resistance of the vias; without it the flow read
+the top's paths into the partitions up to 26 ps better than sign-off, and the
+release 1.1 layout of commit 9b0ac47 closed at +7.6 ps at the top's sign-off
+(``runs/setup_margin.rst``). The flow's report and sign-off now agree within
+0.7 ps at the top's worst endpoint.

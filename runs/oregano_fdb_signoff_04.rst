@@ -1,0 +1,95 @@
+Release 1.1 candidate: both levels from a clean clone of commit c6c2700
+=======================================================================
+
+This record holds the build of the release 1.1 layout from a clean clone and
+its sign-off runs with ``--record``. It is not the release run, which is
+still to be made; the comparison with release 1.0 below is renewed from that
+run once it is made.
+
+What was run
+------------
+
+1. ``make -j 2 THREADS=8 SIGNOFF_CORES=12 signoff SIGNOFF_FLAGS="--release --record"``
+   from a fresh clone of commit c6c2700 into an empty build folder. Synthesis,
+   both layout flows and the hand-off views were built, and the own checks
+   passed: floorplan and scan targets of both levels, the routed utilization
+   (63.5%), the four-state reset simulation, the scan shift simulation through
+   all 15 chains of the partition and 162 of the top, flat timing
+   (``FLAT TIMING PASS``) and the view correlation (``CORRELATION PASS``). Both
+   sign-off runs then stopped before any check::
+
+       SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+   so ``make check-ir`` and ``make check-ir-distributed`` failed for want of
+   sign-off's IR files. The top's DEF of this build has the same checksum as
+   the build of commit bff9fc9 in the working folder (``c36e2ee...``), so the
+   flow repeats exactly at eight threads.
+2. ``signoff run signoff/NAME.toml --record`` on each level of that build, the
+   partition with ``-j 3`` beside the top with ``-j 12``.
+
+Verdicts
+--------
+
+- ``fdb_bank``::
+
+      N/A   lock         there is no ../shared/lock, so nothing was compared
+      N/A   record       17 figures were written to runs/signoff.csv, not compared
+      SIGNOFF PASS fdb_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+  ``lock`` is not applicable because the clone lies outside the project's own
+  folder; in the project's folder ``signoff lock`` passes. The figures equal
+  those of the partition's run of commit 9b0ac47 (same layout).
+- ``oregano_fdb``: when this record was written the run had passed design,
+  structure, size, equiv, bench, coverage, gatesim, rtl, mutants, power and
+  drc, and its timing reports of five of the six mode and corner sessions
+  were written; IR, routing, the slack verdict and the rest had not ended.
+  The top's rows of ``runs/signoff.csv`` are therefore not renewed.
+
+Timing
+------
+
+From the sign-off timing reports (``sta.tsv``) of these runs, worst slack
+over all path groups:
+
+=====================  ==========  ==========  ==========  ==========
+Level, mode            Setup, SS   Setup, FF   Hold, SS    Hold, FF
+=====================  ==========  ==========  ==========  ==========
+fdb_bank, func         +14.5 ps    +105.6 ps   +32.9 ps    +10.9 ps
+fdb_bank, shift        +7,243 ps   +7,357 ps   +27.7 ps    +10.9 ps
+oregano_fdb, func      +23.3 ps    +225.6 ps   +28.7 ps    +9.8 ps
+oregano_fdb, shift     +130.4 ps   +394.2 ps   +28.7 ps    +9.8 ps
+=====================  ==========  ==========  ==========  ==========
+
+No endpoint lies under 10 ps of setup at SS on either level. Flat timing of both netlists on the extraction with via resistance:
+func setup +22.6 ps, hold +9.8 ps; shift setup +130.3 ps, hold +9.8 ps. The
+worst paths and their causes are in ``worst_paths.rst``.
+
+Release 1.0 against the 1.1 layout
+----------------------------------
+
+Release 1.0 is the release run of commit 9298c79 (``oregano_fdb_signoff_03.rst``).
+Placed counts are without taps, fill and macros; the top's 1.1 counts are the
+flow's, which equal sign-off's on the partition.
+
+===================================  ====================  ==========================
+Figure                               Release 1.0           1.1 layout (c6c2700)
+===================================  ====================  ==========================
+Partition outline                    280 x 140 um          270 x 138 um
+Partition utilization, routed        60.0%                 63.5%
+Top outline                          720 x 600 um          720 x 600 um
+Top spine                            150 um                170 um
+Partition cells, synth / placed      20,951 / 28,688       20,951 / 29,661
+Top cells, synth / placed            52,981 / 76,108       52,929 / 76,941
+Partition power                      92.75 mW              92.55 mW
+Top power (all instances)            774.2 mW              772.3 mW
+Partition setup / hold (sign-off)    +8.5 / +10.7 ps       +14.5 / +10.9 ps
+Top setup / hold (sign-off)          +3.0 / +9.6 ps        +23.3 / +9.8 ps
+Flat setup / hold                    +1.1 / +9.7 ps        +22.6 / +9.8 ps
+Partition IR, own run                VDD 0.38%, VSS 0.40%  VDD 0.51%, VSS 0.45%
+Top IR, sign-off                     VDD 0.915%, VSS 0.583%  not yet read
+IR at 1.25 x peak, worst instance    1.144% (make check-ir)  not yet read
+===================================  ====================  ==========================
+
+The top's power is eight times the partition's run plus the top's own cells
+(31.9 mW in the power check's instance file of this run), as sign-off adds
+them. The 1.0 spine width is that of the specification at release 1.0.
