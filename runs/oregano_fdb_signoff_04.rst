@@ -71,24 +71,24 @@ Release 1.0 is the release run of commit 9298c79 (``oregano_fdb_signoff_03.rst``
 Placed counts are without taps, fill and macros; the top's 1.1 counts are the
 flow's, which equal sign-off's on the partition.
 
-===================================  ====================  ==========================
-Figure                               Release 1.0           1.1 layout (c6c2700)
-===================================  ====================  ==========================
-Partition outline                    280 x 140 um          270 x 138 um
-Partition utilization, routed        60.0%                 63.5%
-Top outline                          720 x 600 um          720 x 600 um
-Top spine                            150 um                170 um
-Partition cells, synth / placed      20,951 / 28,688       20,951 / 29,661
-Top cells, synth / placed            52,981 / 76,108       52,929 / 76,941
-Partition power                      92.75 mW              92.55 mW
-Top power (all instances)            774.2 mW              772.3 mW
-Partition setup / hold (sign-off)    +8.5 / +10.7 ps       +14.5 / +10.9 ps
-Top setup / hold (sign-off)          +3.0 / +9.6 ps        +23.3 / +9.8 ps
-Flat setup / hold                    +1.1 / +9.7 ps        +22.6 / +9.8 ps
-Partition IR, own run                VDD 0.38%, VSS 0.40%  VDD 0.51%, VSS 0.45%
-Top IR, sign-off                     VDD 0.915%, VSS 0.583%  not yet read
-IR at 1.25 x peak, worst instance    1.144% (make check-ir)  not yet read
-===================================  ====================  ==========================
+=================================  ======================  ====================
+Figure                             Release 1.0             1.1 layout (c6c2700)
+=================================  ======================  ====================
+Partition outline                  280 x 140 um            270 x 138 um
+Partition utilization, routed      60.0%                   63.5%
+Top outline                        720 x 600 um            720 x 600 um
+Top spine                          150 um                  170 um
+Partition cells, synth / placed    20,951 / 28,688         20,951 / 29,661
+Top cells, synth / placed          52,981 / 76,108         52,929 / 76,941
+Partition power                    92.75 mW                92.55 mW
+Top power (all instances)          774.2 mW                772.3 mW
+Partition setup / hold (sign-off)  +8.5 / +10.7 ps         +14.5 / +10.9 ps
+Top setup / hold (sign-off)        +3.0 / +9.6 ps          +23.3 / +9.8 ps
+Flat setup / hold                  +1.1 / +9.7 ps          +22.6 / +9.8 ps
+Partition IR, own run              VDD 0.38%, VSS 0.40%    VDD 0.51%, VSS 0.45%
+Top IR, sign-off                   VDD 0.915%, VSS 0.583%  not yet read
+IR at 1.25 x peak, worst instance  1.144% (make check-ir)  not yet read
+=================================  ======================  ====================
 
 The top's power is eight times the partition's run plus the top's own cells
 (31.9 mW in the power check's instance file of this run), as sign-off adds
