@@ -32,12 +32,12 @@ Verdicts
 
 - ``fdb_bank``::
 
-      N/A   lock         there is no ../shared/lock, so nothing was compared
       N/A   record       17 figures were written to runs/signoff.csv, not compared
       SIGNOFF PASS fdb_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
   ``lock`` is not applicable because the clone lies outside the project's own
-  folder; in the project's folder ``signoff lock`` passes. The figures equal
+  folder, where the locked limits are not found; in the project's folder
+  ``signoff lock`` passes. The figures equal
   those of the partition's run of commit 9b0ac47 (same layout).
 - ``oregano_fdb``: when this record was written the run had passed design,
   structure, size, equiv, bench, coverage, gatesim, rtl, mutants, power and
