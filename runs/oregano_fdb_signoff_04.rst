@@ -39,11 +39,12 @@ Verdicts
   folder, where the locked limits are not found; in the project's folder
   ``signoff lock`` passes. The figures equal
   those of the partition's run of commit 9b0ac47 (same layout).
-- ``oregano_fdb``: when this record was written the run had passed design,
-  structure, size, equiv, bench, coverage, gatesim, rtl, mutants, power and
-  drc, and its timing reports of five of the six mode and corner sessions
-  were written; IR, routing, the slack verdict and the rest had not ended.
-  The top's rows of ``runs/signoff.csv`` are therefore not renewed.
+- ``oregano_fdb``: after 2 h 13 min, when this record was written, the run
+  had passed design, structure, size, equiv, bench, coverage, gatesim, rtl,
+  mutants, power, drc, placement, electrical, parasitics, slack (39 items),
+  corners and lvs, with no check failed; IR, routing, clocks and the rest had
+  not ended, and the run ended with the session. The top's rows of
+  ``runs/signoff.csv`` are therefore not renewed.
 
 Timing
 ------
