@@ -1209,7 +1209,7 @@ commit c6c2700 into an empty build folder and signed off there with
 ``--record`` on each level, gives SIGNOFF PASS on the partition with 27
 checks (``lock`` and ``record`` not applicable in that clone). The top's run
 had passed every check that had ended when this was written, its timing
-among them; its IR, routing and DRC checks had not ended. The release runs
+among them; its IR, routing and clock checks had not ended. The release runs
 with ``--release`` are still to be made. Its partition is 63.5% utilized as
 routed (see Partition). Top figures below are from the top's timing reports
 of that run, flat figures from ``make check-flat`` on the same build.
