@@ -273,3 +273,180 @@ so far:
      - Development test case "host write between flapping stations", and
        ``+test=host_race`` (the add of K is answered within 600 cycles while
        two stations flap) and ``+test=issue_order``.
+
+Mutation survivors
+==================
+
+Sign-off's mutation check ran on both levels with the release 1.0 testbench
+(``oregano_fdb_tb`` and its eleven runs), in the sign-off runs of the 1.1
+layout at commit 0854cfd. It passed on both, and 15 mutants survived. The testbench is frozen for this release, so no survivor gets a new
+test yet, and the rows below record them as known weaknesses of the bench.
+
+The partition's check uses the same top-level testbench
+(``designs/fdb_bank.json``), with the mutant compiled into all eight
+``fdb_bank`` instances. A partition mutant is therefore caught only when it
+shows at the top's ports. The directed bench in ``tb/unit`` is not part of
+sign-off.
+
+We classified each survivor by reading the RTL around the changed line, the
+testbench's runs and checkers, and the mutant's cell in the check's mutated
+netlist. No mutant was simulated for this note. Partition mutant 3 (a clock
+gate's ``test_enable``, scan mode only) was set aside by the check's own rule,
+and the check judged top mutant 109 equivalent, so neither is listed.
+
+Partition
+---------
+
+.. list-table:: Survivors of ``fdb_bank``
+   :header-rows: 1
+   :widths: 9 25 12 54
+
+   * - Mutant
+     - Change
+     - Class
+     - Reason or missing test
+   * - 1 (all)
+     - ``corrected`` of way 13 set on every parity error
+     - equivalent
+     - It differs only for an odd error of three or more bits whose syndrome
+       is above 93. A write flips at most two stored bits (``up_inject``) and
+       the hold register writes the other ways back as read, so no word of
+       that kind can be stored while the top writes a bucket only after a
+       holding search of it.
+   * - 24 (all)
+     - stamp bit 9 of way 10's corrected data stuck at 1
+     - bench gap
+     - The stamp field reaches only ``ur_entry``, and the top drops the stamp
+       bits of a search result before any output, so no top-level run can see
+       it. A partition-level test would write way 10 with stamp bit 9 clear,
+       search that way and expect ``ur_entry[9]`` = 0.
+   * - 29 (all)
+     - ``way_free[3]`` ignores ``bad``
+     - bench gap
+     - ``ur_free[3]`` is set for an uncorrectable way 3 whose stored valid bit
+       reads 0. The top never uses the free mask of a search that found an
+       uncorrectable way, because the update then becomes a PURGE, so the top
+       masks it. A partition-level test would write way 3 as an empty entry
+       with ``up_inject`` = 2, search the bucket and expect ``ur_free[3]`` = 0
+       beside ``ur_bad[3]`` = 1.
+   * - 99 (control)
+     - way 15's corrected flag leaks into group 3 (``first[3]`` stuck at 1)
+     - bench gap
+     - A hit in way 12, 13 or 14 reports ``lr_corrected`` (or
+       ``ur_corrected``) when way 15 of the same bucket holds a corrected
+       error. ecc_ways misses it because the single errors of each bank all
+       sit in one copy. The missing test places a single error in way 15
+       only, looks up a clean key in ways 12 to 14 on that copy's bus and
+       expects corrected = 0 and no ECC_CORRECTED count.
+   * - 100 (control)
+     - ``s9_lookup`` stuck at 1, so ``lr_valid`` is high in every cycle after
+       reset
+     - bench gap
+     - The top's merge uses ``lr_valid`` only with a lookup that it sent to
+       all four banks, when ``lr_valid`` is 1 anyway, so the top masks it. A
+       partition-level check that ``lr_valid`` is high exactly 6 cycles after
+       ``lk_valid`` and low otherwise would catch it in any run.
+   * - 108 (control)
+     - double errors in way 8 not flagged uncorrectable
+     - bench gap
+     - A double error in way 8 reads as a clean entry with its flipped bits
+       left in. The runs place double errors in ways 0 to 3 and 15, and
+       new_stations at the learned position of one key. The missing test
+       writes way 8 of a bucket with INJECT = 2, looks up a key of that bucket
+       and expects the uncorrectable flag, a PURGE of way 8 and an
+       ECC_UNCORRECTABLE count.
+
+Top
+---
+
+.. list-table:: Survivors of ``oregano_fdb``
+   :header-rows: 1
+   :widths: 9 25 12 54
+
+   * - Mutant
+     - Change
+     - Class
+     - Reason or missing test
+   * - 2 (all)
+     - ``u_regs.uncorrectable_count[29]`` stuck at 0
+     - needs a longer run
+     - It shows only once ECC_UNCORRECTABLE passes 2^29 without a read. Even
+       at the peak rate of two events per cycle that takes 2^28 cycles (about
+       190 ms), and the longest run (log_overflow) ends at about 77 us.
+   * - 7 (all)
+     - ``cmd_valid`` not masked by ``core_hold``
+     - bench gap
+     - A command loaded into the ring's command register just as a ring reset
+       reaches the core is taken and applied without a response, where the
+       RTL drops it. The specification allows either outcome for a command
+       cut by a ring reset, and reset_ring only reports which one it saw.
+       Catching it needs a cycle-exact test that times the reset to the load,
+       with the core registers idle, and expects the command (for example a
+       REG_WRITE of CONTROL) to have no effect.
+   * - 19 (all)
+     - ``u_rst_core.reset_stage1`` stuck at 1
+     - bench gap
+     - The core's reset copies rise at the third ``clk`` edge after ``rst_n``
+       rises instead of the fourth. That is inside the 8 cycles the
+       specification allows, and reset_core counts not_ready results only to
+       within 16, so only a cycle-exact check of the first answered request
+       would fail. The lost synchronizer stage guards against metastability,
+       which RTL simulation cannot show.
+   * - 22 (all)
+     - ``u_bank_b0.ur_expired[5]`` stuck at 0
+     - bench gap
+     - A REMOVE of bank 0 way 5 that copy B decides finds the way not expired
+       and is dropped, so the entry stays. filter_aging, the run built for
+       copy B to decide, ages bank 0 way 6 and bank 3 way 15 only. The missing
+       test is filter_aging with its dynamic bank 0 entry at way 5 (family
+       entry 20), expecting that entry's REMOVE record and a miss afterwards.
+   * - 90 (control)
+     - ring reset term dropped from ``core_hold``
+     - bench gap
+     - During a ring reset the core side of the command FIFO is flushed but
+       not held, so it reads slot 0 again and repeats the command stored
+       there, with no response. At reset_ring's first ring reset slot 0 holds
+       the cut ADD, which the test accepts as applied or not. The missing test
+       leaves an answered command in slot 0 whose repeat would show (for
+       example a REG_WRITE of CONTROL = 0, later overwritten with 1), applies a
+       ring reset alone with the FIFO's write pointer away from zero and
+       expects CONTROL to read 1.
+   * - 94 (control)
+     - saturation condition of ``u_regs.uncorrectable_count`` stuck at 1
+     - needs a longer run
+     - The counter wraps past 0xFFFFFFFF instead of stopping at 0xFFFFFFFE.
+       Reaching that takes at least 2^31 cycles (about 1.5 s) at two events
+       per cycle.
+   * - 99 (control)
+     - ``u_bank_b2.s6_read`` stuck at 1
+     - equivalent
+     - It only enables the capture registers' clock gates, which then load in
+       every cycle. Their readers (the ECC check registers under ``s7_read``
+       and the hold load under ``s7_search``) take them only in the cycle
+       after a read, when they hold the same row as in the RTL.
+   * - 106 (control)
+     - ``hit_select[3]`` of ``u_merge_a`` ignores hits in lower banks
+     - equivalent
+     - It differs only when bank 3 and a lower bank of copy A both hit one
+       key. The update rules keep one location per key in each copy (the
+       mirror's ``check_single`` checks it on every record), and a word with
+       at most two flipped bits cannot match a key it does not hold, so no
+       stimulus reaches the difference.
+   * - 107 (control)
+     - one bit of the queue's pair matrix (``v_conflict[5][4]``) reloaded
+       every cycle
+     - bench gap
+     - With six or more queued entries, the conflict of position 5 with
+       position 4 is replaced each cycle by position 5's overlap with the
+       entering request, so it is usually lost. The issue_order layouts never
+       rest on that one bit. The missing test queues, behind one pending add,
+       five adds that share its bucket and a sixth that shares a bucket with
+       the fifth alone, and expects the sixth to take its stamp after the
+       fifth. The mutant lets it issue at once.
+
+Five of the gaps show at the top's ports in ordinary runs (partition 99 and
+108, top 22, 90 and 107), and they are the first candidates for new tests once
+the bench is opened again. Partition 24, 29 and 100 are masked by the top and
+need a check at the partition's ports. Top 7 and 19 only move a boundary that
+the specification leaves open, so a test for them would hold the design to
+more than the specification.
