@@ -935,15 +935,15 @@ via site. With each strap drawn as one shape (layout of commit f8b1237), the
 analysis drew the whole current along one line across the instance's centre
 and read VSS 4.45% and VDD 2.17%.
 
-The figures of this section are those of the layout of commit 9b0ac47. The
-top was built again at commit bff9fc9 on the partition's new views (the
-partition's layout did not change), and the top's IR on that layout has not
-been read yet: its sign-off run had not reached IR when this was written.
+The figures of this section come from both levels' sign-off runs of the
+layout built at commit 0854cfd, whose top is that of commit bff9fc9 (the top
+built again on the partition's new views, with setup rounds on the
+extraction with via resistance).
 
-In the run of the layout of commit 9b0ac47 (development build)
-the analysis reads VDD 0.997% (6.98 mV) and VSS 0.613% (4.29 mV) against the
-top's 1.6% share. At release 1.0 it read VDD 0.915% and VSS 0.583%. At the
-partitions it reads 1.10 to 1.16 mV on VDD and 0.71 to 0.73 mV on VSS. The
+The analysis reads VDD 1.284% (8.99 mV) and VSS 0.544% (3.81 mV) against the
+top's 1.6% share. On the layout of commit 9b0ac47 it read VDD 0.997% and
+VSS 0.613%, and at release 1.0 VDD 0.915% and VSS 0.583%. At the partitions
+it reads 1.10 to 1.16 mV on VDD and 0.71 to 0.73 mV on VSS. The
 partition's own run, fed at its 1,325 VDD and 1,404 VSS via sites, reads
 VDD 0.513% (3.59 mV) and VSS 0.446% (3.12 mV) against its 0.8% share (0.38%
 and 0.40% at 1.0, over the wider outline).
@@ -976,9 +976,9 @@ power with the partition's own drop added. Sign-off's restatement
 (``make check-ir-distributed``) adds the partition's worse rail, 0.513%
 (VDD), to both. The limits are 1.6% for the top's share at the workload and
 3% at 1.25 times peak. Every figure comes from both levels' sign-off runs of
-commit 9b0ac47 and the two checks on them.
+the build of commit 0854cfd and the two checks on them.
 
-.. list-table:: Static IR drop per rail, release 1.1 layout (commit 9b0ac47)
+.. list-table:: Static IR drop per rail, release 1.1 layout (build of commit 0854cfd)
    :header-rows: 1
    :widths: 16 10 11 10 11 10 11 10 11
 
@@ -1064,19 +1064,30 @@ commit 9b0ac47 and the two checks on them.
      - 0.780%
      - 1.616%
    * - top's own cells
-     - 0.997%
-     - 1.247%
-     - 1.493%
-     - 1.867%
-     - 0.613%
-     - 0.767%
-     - 0.767%
-     - 0.959%
+     - 1.284%
+     - 1.606%
+     - 1.798%
+     - 2.248%
+     - 0.544%
+     - 0.681%
+     - 0.789%
+     - 0.987%
 
-The top's own cells on VDD are the closest to their share, at 1.493% in the
-solver. The worst is a port hold buffer (``hold28570``) at the die's west
-edge, west of the first VDD bump column, with 6.48 mV on M7 and 3.97 mV below
-it in the solver. The solver leaves out electromigration, and the partition's own drop is taken
+The top's own cells on VDD miss their 1.6% share in the solver, at 1.798%
+(12.59 mV), while sign-off's analysis reads 1.284% there. Every bound at
+1.25 times peak power holds. The worst cells are the port buffers
+(``req_src_data_29_port22311``), hold buffers and a clock leaf buffer in one
+row of the source pin window, within 2.5 um of the die's west edge. The M7
+straps are centred on multiples of 5 um from the spine's centre line, so
+the VDD strap that would fall on the die edge is not drawn and those rails
+are fed from the strap at x = 5 um. The solver reads 6.49 mV on M7 there and
+6.10 mV below it, where the layout of commit 9b0ac47 had 3.97 mV below M7 at
+its worst cell (1.493%). A keep-out of half a strap
+pitch at the west and east die edges, tried on a copy of this build, moved
+every cell but the end caps out of those rows' far ends, but the top placed
+and routed again around it missed flat hold by 1.7 ps at a partition's
+output pins, so the fix is to be made as a move of the edge cells on the
+routed top instead. The solver leaves out electromigration, and the partition's own drop is taken
 from its run at one instance's feed, not from a run of all eight together.
 
 Power estimate

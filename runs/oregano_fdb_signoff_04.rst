@@ -26,6 +26,12 @@ What was run
    flow repeats exactly at eight threads.
 2. ``signoff run signoff/NAME.toml --record`` on each level of that build, the
    partition with ``-j 3`` beside the top with ``-j 12``.
+3. A second build of the same layout in the working folder at commit
+   0854cfd (only documents differ from c6c2700; the top's ``9_eco.def`` and
+   ``final.def`` have the same checksums as the clone's, ``c36e2ee...`` and
+   ``c512469...``). On it, ``signoff run signoff/fdb_bank.toml -j 3`` without
+   ``--record`` beside ``signoff run signoff/oregano_fdb.toml -j 12 --record``,
+   then ``make check-ir`` and ``make check-ir-distributed`` on both runs.
 
 Verdicts
 --------
@@ -39,12 +45,19 @@ Verdicts
   folder, where the locked limits are not found; in the project's folder
   ``signoff lock`` passes. The figures equal
   those of the partition's run of commit 9b0ac47 (same layout).
-- ``oregano_fdb``: after 2 h 13 min, when this record was written, the run
-  had passed design, structure, size, equiv, bench, coverage, gatesim, rtl,
-  mutants, power, drc, placement, electrical, parasitics, slack (39 items),
-  corners and lvs, with no check failed; IR, routing, clocks and the rest had
-  not ended, and the run ended with the session. The top's rows of
-  ``runs/signoff.csv`` are therefore not renewed.
+- ``fdb_bank``, run 3::
+
+      PASS  record       19 of 19 items passed, 0 s
+      SIGNOFF PASS fdb_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+- ``oregano_fdb``, run 2: after 2 h 13 min the run had passed design,
+  structure, size, equiv, bench, coverage, gatesim, rtl, mutants, power, drc,
+  placement, electrical, parasitics, slack (39 items), corners and lvs, with
+  no check failed, and it ended with the session.
+- ``oregano_fdb``, run 3: every check that has ended passed, IR among them
+  (``PASS ir 2 of 2 items passed, 13829 s``), and so did clocks (16 items),
+  exceptions, constrained and sdc. Its routing check was still running when
+  this record was written.
 
 Timing
 ------
@@ -87,9 +100,44 @@ Partition setup / hold (sign-off)  +8.5 / +10.7 ps         +14.5 / +10.9 ps
 Top setup / hold (sign-off)        +3.0 / +9.6 ps          +23.3 / +9.8 ps
 Flat setup / hold                  +1.1 / +9.7 ps          +22.6 / +9.8 ps
 Partition IR, own run              VDD 0.38%, VSS 0.40%    VDD 0.51%, VSS 0.45%
-Top IR, sign-off                   VDD 0.915%, VSS 0.583%  not yet read
-IR at 1.25 x peak, worst instance  1.144% (make check-ir)  not yet read
+Top IR, sign-off                   VDD 0.915%, VSS 0.583%  VDD 1.284%, VSS 0.544%
+IR at 1.25 x peak, worst instance  1.144% (make check-ir)  1.606% (make check-ir)
 =================================  ======================  ====================
+
+IR
+--
+
+From run 3 and the two own checks on it:
+
+::
+
+    PASS ir restated: worst 1.606% at oregano_fdb VDD (limit 3.0% at 1.25 x power)
+      own cells: worst 12.59 mV (1.798%) at req_src_data_29_port22311, 6.49 mV at M7 and 6.10 mV below; at 1.25 x power: 2.248% against 3.0%
+    FAIL VDD: worst 12.59 mV = 1.798% against 1.6%
+    PASS VSS: worst 5.52 mV = 0.789% against 1.6%
+    IR DISTRIBUTED FAIL
+
+Sign-off's analysis puts its worst point (8.99 mV) at the same cells, one
+row (y = 450.63 um) of the source pin window from x = 0 to 2.5 um: port
+buffers, hold buffers on their paths and a clock leaf buffer. The M7 VDD
+straps stand at x = 5, 10, 15 um and so on, and the one on the die edge is
+not drawn, so those rails are fed from 5 um away. In sign-off's map the
+worst drop falls from 8.99 mV within x < 2 um to 5.4 mV at 4 to 6 um and
+under 3.3 mV beyond 10 um.
+
+As a trial, a copy of this build was given a placement keep-out of half a
+strap pitch (2.5 um) along the west and east die edges and the top was
+placed and routed again. No cell but the end caps was left in the strips,
+but the new layout failed flat timing, and its fill would need the rows
+under the keep-out opened again::
+
+    FAIL slack: func fast hold worst -1.7 ps, 2 failing endpoints
+    FAIL slack: shift fast hold worst -1.7 ps, 2 failing endpoints
+
+(``u_bank_b2/ur_entry[37]`` to ``u_merge_b.ret_ur_entry[209]``; flat setup
+read +15.0 ps). The trial was not kept. The miss stands in
+``signoff/pending``, and the fix to come moves the edge cells on the routed
+top, so that the rest of the layout and its timing stay as they are.
 
 The top's power is eight times the partition's run plus the top's own cells
 (31.9 mW in the power check's instance file of this run), as sign-off adds
