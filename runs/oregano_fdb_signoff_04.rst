@@ -54,10 +54,19 @@ Verdicts
   structure, size, equiv, bench, coverage, gatesim, rtl, mutants, power, drc,
   placement, electrical, parasitics, slack (39 items), corners and lvs, with
   no check failed, and it ended with the session.
-- ``oregano_fdb``, run 3: every check that has ended passed, IR among them
-  (``PASS ir 2 of 2 items passed, 13829 s``), and so did clocks (16 items),
-  exceptions, constrained and sdc. Its routing check was still running when
-  this record was written.
+- ``oregano_fdb``, run 3, after 5 h 5 min at ``-j 12`` (the partition's run
+  beside it for the first 1 h 20 min)::
+
+      PASS  ir           2 of 2 items passed, 13829 s
+      PASS  routing      6 of 6 items passed, 18283 s
+      N/A   record       18 figures were written to runs/signoff.csv, not compared
+      SIGNOFF PASS oregano_fdb: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+  The top's rows of ``runs/signoff.csv`` now come from it: setup
+  0.007624 to 0.023305 ns, hold 0.009377 to 0.009789 ns, power 771.7 to
+  772.3 mW, cell area 12,373 to 11,991 um2, synthesized cells 53,066 to
+  52,929 and wire length 1.493 to 1.502 m. Port register skew at sign-off is
+  15.3 ps at most (``clk``, FF), within the 30 ps of the specification.
 
 Timing
 ------
