@@ -7,6 +7,33 @@ read_stage_corners 8_route
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# EDGE KEEP-OUT
+# Cells within half a strap pitch of the west and east die edges move inward, and only their nets are
+# routed again. The blockages stay for the repairs below and go before fill, which closes the rows.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cap_width [[[ord::get_db] findMaster $tap_master] getWidth]
+set row_box [[lindex [$block getRows] 0] getBBox]
+set keepout [expr {round($edge_keepout * $dbu)}]
+set edge_blockages {}
+foreach {left right} [list [expr {[$row_box xMin] + $cap_width}] [expr {[$row_box xMin] + $keepout}] \
+        [expr {[$row_box xMax] - $keepout}] [expr {[$row_box xMax] - $cap_width}]] {
+    lappend edge_blockages [odb::dbBlockage_create $block $left 0 $right [expr {round($die_height * $dbu)}]]
+}
+set moved 0
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] < [$row_box xMin] + $keepout || [$box xMax] > [$row_box xMax] - $keepout} {
+        incr moved
+    }
+}
+puts "edge keep-out: $moved cells to move"
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $reports/9_eco_drc.rpt
+
 # REPAIR ON EXTRACTED WIRES
 # Each round repairs, routes the changed nets again and extracts them, and a round that makes timing worse
 # is taken back. Shift mode follows for hold.
@@ -116,4 +143,7 @@ check_placement -verbose
 
 report_clock_arrivals $reports/9_eco_clocks.txt
 report_cell_counts $reports/9_eco_cells.txt
+foreach blockage $edge_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 write_stage 9_eco

@@ -44,6 +44,9 @@ set bump_pad 16.0
 set supply_volts 0.70
 set m7_width 0.288
 set m7_pitch 5.0
+# The VDD strap that falls on the west and east die edges cannot be drawn, so the rails there are fed from
+# a full strap pitch away. The routed top's cells are moved at least half a pitch from those edges.
+set edge_keepout [expr {$m7_pitch / 2.0}]
 set m8_width 1.5               ;# the widest that keeps the 1 um wide-metal spacing at this pitch
 set m8_pitch 5.0
 set m9_width 2.0               ;# the widest M9 shape the design rules allow
