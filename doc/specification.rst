@@ -1086,8 +1086,10 @@ its worst cell (1.493%). A keep-out of half a strap
 pitch at the west and east die edges, tried on a copy of this build, moved
 every cell but the end caps out of those rows' far ends, but the top placed
 and routed again around it missed flat hold by 1.7 ps at a partition's
-output pins, so the fix is to be made as a move of the edge cells on the
-routed top instead. The solver leaves out electromigration, and the partition's own drop is taken
+output pins. Since commit f1a7a01 the top's ECO instead moves the cells out
+of both strips on the routed top (351 cells) and keeps its repairs out of
+them, and fill closes the rows. Its flow passed every own check (flat timing
++19.2 ps setup and +9.8 ps hold), and its sign-off IR has not been run yet. The solver leaves out electromigration, and the partition's own drop is taken
 from its run at one instance's feed, not from a run of all eight together.
 
 Power estimate

@@ -144,9 +144,28 @@ under the keep-out opened again::
     FAIL slack: shift fast hold worst -1.7 ps, 2 failing endpoints
 
 (``u_bank_b2/ur_entry[37]`` to ``u_merge_b.ret_ur_entry[209]``; flat setup
-read +15.0 ps). The trial was not kept. The miss stands in
-``signoff/pending``, and the fix to come moves the edge cells on the routed
-top, so that the rest of the layout and its timing stay as they are.
+read +15.0 ps). That trial was not kept.
+
+A second trial, kept at commit f1a7a01, leaves placement and routing as they
+were and moves the edge cells in the top's ECO: the same strips become
+placement blockages on the routed top, detailed placement moves the cells
+out of them, their nets are routed again, and the blockages stay for the
+repairs that follow and go before fill. On a copy of this build, from the
+routed database::
+
+    edge keep-out: 351 cells to move
+    PASS slack: func slow setup worst 19.2 ps, 0 failing endpoints
+    PASS slack: func fast hold worst 9.8 ps, 0 failing endpoints
+    PASS slack: shift slow setup worst 130.2 ps, 0 failing endpoints
+    PASS slack: shift fast hold worst 9.8 ps, 0 failing endpoints
+    CORRELATION PASS: every boundary endpoint within 10 ps
+
+The router ended with no violation, and only end caps and fill lie in the
+strips. The own checks of ``make all checks`` all passed. The flow's setup
+falls from +22.6 to +19.2 ps, within the record's tolerance, and 71 logic
+cells are added. Sign-off has not been run on this layout, so its IR and
+``make check-ir-distributed`` are not known yet, and the miss stays in
+``signoff/pending`` until they are.
 
 The top's power is eight times the partition's run plus the top's own cells
 (31.9 mW in the power check's instance file of this run), as sign-off adds
