@@ -4,8 +4,9 @@ set_clock_uncertainty -setup 21 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
-# Shift mode holds the scan enable high.
-set_case_analysis 1 [get_ports scan_en]
+# The scan enable is left free, so its input delay below times its rise before
+# the first shift edge and its fall before the capture edge at every scan flop
+# select and clock gate test enable.
 
 source constraints/fdb_bank.common.sdc
 

@@ -9,9 +9,9 @@ set_clock_uncertainty -setup 150 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
 # MODE
-# Shift mode holds the scan enable high.
-set_case_analysis 1 [get_ports scan_en]
-# Both resets stay inactive while the chains shift, so the reset synchronizers need no bypass.
+# The scan enable is left free, so its input delay below times its rise before
+# the first shift edge and its fall before the capture edge at every scan flop
+# select and clock gate test enable. Both resets stay inactive while the chains shift, so the reset synchronizers need no bypass.
 set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports ring_rst_n]
 
