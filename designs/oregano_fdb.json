@@ -67,9 +67,10 @@
       "+test=ecc +seed=6",
       "+test=full_bucket +seed=7",
       "+test=new_stations +seed=8",
-      "+test=filter_aging +seed=9",
+      "+test=filter_aging,aging_step +seed=9",
       "+test=issue_order +seed=10",
-      "+test=ecc_ways +seed=11"
+      "+test=ecc_ways +seed=11",
+      "+test=restart_notice +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -47,13 +47,16 @@ module fdb_aging
   // EPOCH STEPS
   // The timer counts down from the period and starts again whenever the period register changes. A step
   // waits for a running scan to finish, so the 2-bit epoch moves at most once a scan and no entry can age
-  // past its range unseen.
+  // past its range unseen. The scan that a step begins is active only from the cycle after epoch_step, so
+  // the scan counts as busy in that cycle too.
   logic        active;
+  logic        scan_busy;
   logic [31:0] remaining;
   logic [31:0] period_seen;
   logic        running;
 
   assign running = aging_enable && (aging_period != '0);
+  assign scan_busy = active || epoch_step;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -67,7 +70,7 @@ module fdb_aging
       if (!running || (aging_period != period_seen)) begin
         remaining <= aging_period;
       end else if (remaining[31:1] == '0) begin
-        if (!active) begin
+        if (!scan_busy) begin
           remaining <= aging_period;
           epoch <= epoch + 1'b1;
           epoch_step <= 1'b1;

@@ -353,13 +353,17 @@ module fdb_ring (
   assign log_pop = read_now && address == ADDR_LOG3;
 
   // CORE RESTART FLAG
+  // The flag is set when the core's reset request falls and cleared by the
+  // first STATUS read after that. A ring reset leaves the flag and its edge
+  // detector alone, so the host learns of every core reset from STATUS even
+  // when a ring reset drops the RESTARTED response or comes before the fall.
+  // The request itself clears the flag, which also defines it at power-up.
   always_ff @(posedge ring_clk) begin
-    if (ring_reset) begin
-      core_request_seen <= 1'b0;
+    core_request_seen <= ring_sees_core_request;
+    if (ring_sees_core_request) begin
       restarted <= 1'b0;
     end else begin
-      core_request_seen <= ring_sees_core_request;
-      restarted <= (core_request_seen && !ring_sees_core_request) || (restarted && !status_read);
+      restarted <= core_request_seen || (restarted && !status_read);
     end
   end
 

@@ -93,6 +93,7 @@ module oregano_fdb_tb;
 
   // RUN SETTINGS
   string       test_name;
+  string       test_names [$];
   int          seed;
   real         period_ns;
   real         ring_ns;
@@ -2272,6 +2273,216 @@ module oregano_fdb_tb;
     host.reconcile();
   endtask
 
+  // RESTART NOTICE
+  task automatic core_reset_pulse(output int length);
+    length = 16 + random.below(11);
+    @(posedge clk);
+    #(period_ns * 0.37) rst_n = 1'b0;
+    cycles(length);
+    #(period_ns * 0.25) rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset_pulse(output int length);
+    length = 16 + random.below(11);
+    ring_rst_n = 1'b0;
+    ring_cycles(length);
+    #(ring_ns * 0.2) ring_rst_n = 1'b1;
+  endtask
+
+  // Each case ends with no host access between the core reset and the first STATUS read, which must show
+  // STATUS[4] whether or not the ring reset dropped the RESTARTED response.
+  task automatic test_restart_notice();
+    string what;
+    logic [31:0] data;
+    bit lost;
+    int core_length;
+    int ring_length;
+    int restarted_before;
+    realtime rise_time;
+    realtime offset_ns;
+    realtime response_ns;
+
+    $display("RUN restart_notice ring_ns %0.3f", ring_ns);
+    start_up();
+
+    // ring reset alone
+    host.read_status(data, lost);
+    ring_reset_pulse(ring_length);
+    ring_cycles(RING_GRACE + 8);
+    host.read_status(data, lost);
+    if (lost || data[4] || !data[0]) begin
+      fail($sformatf("STATUS reads %h after a ring reset alone, lost %0d", data, lost));
+    end
+    host.drain();
+
+    // A core reset alone times the RESTARTED response from the rise of rst_n to STATUS[2]. The last case
+    // places its ring reset 10 to 13 ring cycles later, by which time the response is in the response FIFO.
+    restarted_before = host.restarted;
+    core_reset_pulse(core_length);
+    rise_time = $realtime;
+    data = '0;
+    while (!data[2] && $realtime - rise_time < 2000.0) begin
+      host.read_status(data, lost);
+    end
+    response_ns = $realtime - rise_time;
+    host.drain();
+    if (!data[2] || host.restarted != restarted_before + 1) begin
+      fail($sformatf("%0d RESTARTED responses after a core reset alone, STATUS %h", host.restarted - restarted_before,
+                     data));
+    end
+    $display("RUN restart_notice RESTARTED response waiting by %0.1f ns after rst_n rose", response_ns);
+
+    for (int index = 0; index < 3; index++) begin
+      write_register(REG_AGING_PERIOD, 32'h5000 + 32'(index));
+      host.read_status(data, lost);
+      restarted_before = host.restarted;
+
+      // core reset, then a ring reset before any host access
+      core_reset_pulse(core_length);
+      rise_time = $realtime;
+      case (index)
+        0: begin
+          what = "early";
+          #(period_ns * (0.5 + real'(random.below(6))));
+        end
+        1: begin
+          what = "during the clear";
+          #(20.0 + real'(random.below(1101)) / 10.0);
+        end
+        default: begin
+          what = "after RESTARTED was queued";
+          #(response_ns + ring_ns * (10.0 + real'(random.below(31)) / 10.0));
+        end
+      endcase
+      offset_ns = $realtime - rise_time;
+      ring_reset_pulse(ring_length);
+      $display("RUN restart_notice %s: core reset %0d cycles, ring reset %0d ring cycles from %0.1f ns after rst_n rose",
+               what, core_length, ring_length, offset_ns);
+
+      // first and second STATUS reads
+      while (ring_if.core_window) begin
+        cycles(1);
+      end
+      cycles(200 + random.below(200));
+      ring_cycles(RING_GRACE + 8);
+      host.read_status(data, lost);
+      if (lost || !data[4] || !data[0]) begin
+        fail($sformatf("%s ring reset: first STATUS read after the core reset gives %h, lost %0d", what,
+                       data, lost));
+      end
+      host.read_status(data, lost);
+      if (lost || data[4]) begin
+        fail($sformatf("%s ring reset: second STATUS read gives %h, lost %0d", what, data, lost));
+      end
+
+      // the host works again
+      host.drain();
+      $display("RUN restart_notice %s: %0d RESTARTED responses", what, host.restarted - restarted_before);
+      expect_register(REG_AGING_PERIOD, AGING_PERIOD_RESET, "AGING_PERIOD after the core reset");
+    end
+  endtask
+
+  // AGING STEPS
+  // Sends REG_READs of EPOCH 40 to 75 cycles apart and collects the answers once all are sent. The response
+  // FIFO holds 8 words, so a batch stays below that.
+  task automatic read_epochs(int count, ref logic [31:0] values [$], ref longint issued [$]);
+    logic [127:0] word;
+    logic [7:0] tags [$];
+    response_t response;
+    int outcome;
+    longint next_cycle;
+
+    next_cycle = u_src.cycle;
+    for (int i = 0; i < count; i++) begin
+      while (u_src.cycle < next_cycle) begin
+        cycles(1);
+      end
+      next_cycle = u_src.cycle + 40 + random.below(36);
+      word = command_word(CMD_REG_READ, host.new_tag(), 1'b0, 6'd0, 12'd0, REG_EPOCH, 60'd0);
+      host.issue(word, outcome);
+      if (outcome != 0) begin
+        fail($sformatf("REG_READ of EPOCH not accepted (outcome %0d)", outcome));
+        continue;
+      end
+      tags.push_back(word[123:116]);
+      issued.push_back(u_src.cycle);
+    end
+    foreach (tags[i]) begin
+      host.wait_response(tags[i], response, outcome);
+      if (outcome != 0 || response.status != STATUS_OK) begin
+        fail($sformatf("REG_READ of EPOCH answered outcome %0d status %0d", outcome, response.status));
+      end
+      values.push_back(response.data);
+    end
+  endtask
+
+  // A step waits for the scan that the step before started, and each bucket of a scan waits at least
+  // BANK_LATENCY cycles for its summary, so two steps are more than SCAN_CYCLES apart. A step lies between
+  // the read that last showed the old epoch and the read that first showed the new one.
+  localparam int SCAN_CYCLES = 256 * fdb_pkg::BANK_LATENCY;
+
+  task automatic check_epoch_steps(int period, int wanted);
+    logic [31:0] values [$];
+    longint issued [$];
+    logic [31:0] previous;
+    longint previous_cycle;
+    longint first_cycle;
+    longint step_after;
+    int steps;
+    int batches;
+    bit broken;
+
+    write_register(REG_AGING_PERIOD, 32'(period));
+    host.reg_read(REG_EPOCH, previous);
+    first_cycle = u_src.cycle;
+    previous_cycle = first_cycle;
+    step_after = -1;
+    steps = 0;
+    batches = 0;
+    broken = 0;
+    while (steps < wanted && batches < 10 * wanted && !broken) begin
+      values.delete();
+      issued.delete();
+      read_epochs(6, values, issued);
+      foreach (values[i]) begin
+        if (broken) begin
+          break;
+        end
+        if (values[i][31:2] != 0 || 2'(values[i] - previous) > 2'd1) begin
+          fail($sformatf("EPOCH reads %0d at cycle %0d after %0d at cycle %0d, AGING_PERIOD %0d", values[i],
+                         issued[i], previous, previous_cycle, period));
+          broken = 1;
+        end else if (values[i] != previous) begin
+          if (step_after >= 0 && issued[i] - step_after <= SCAN_CYCLES) begin
+            fail($sformatf("EPOCH steps to %0d by cycle %0d, and the step before came after cycle %0d", values[i],
+                           issued[i], step_after));
+            broken = 1;
+          end
+          step_after = previous_cycle;
+          steps++;
+        end
+        previous = values[i];
+        previous_cycle = issued[i];
+      end
+      batches++;
+    end
+    $display("RUN aging_step AGING_PERIOD %0d: %0d steps in %0d cycles", period, steps, previous_cycle - first_cycle);
+    if (!broken && steps < wanted) begin
+      fail($sformatf("%0d epoch steps in %0d cycles with AGING_PERIOD %0d", steps, previous_cycle - first_cycle, period));
+    end
+  endtask
+
+  task automatic test_aging_step();
+    $display("RUN aging_step ring_ns %0.3f", ring_ns);
+    start_up();
+    host.mirror.epochs_known = 0;
+    write_register(REG_CONTROL, 32'h3);
+    check_epoch_steps(1, 4);
+    check_epoch_steps(2, 2);
+    write_register(REG_AGING_PERIOD, 32'd0);
+    expect_register(REG_CONTROL, 32'h3, "CONTROL");
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -2282,16 +2493,23 @@ module oregano_fdb_tb;
       period_ns = 0.709;
     end
     if (!$value$plusargs("ring_ns=%f", ring_ns)) begin
-      // Only the workload applies the 5 ns ring period. The other runs are bound by ring traffic, and a ring
-      // clock equal to the core clock shares its edges, so the simulator evaluates no extra time steps.
-      ring_ns = test_name == "workload" ? 5.0 : period_ns;
+      // Only the workload and the restart notice apply the 5 ns ring period. The other runs are bound by ring
+      // traffic, and a ring clock equal to the core clock shares its edges, so the simulator evaluates no extra
+      // time steps. The restart notice times its ring resets against the reset handshake, which is paced by
+      // the ring clock.
+      ring_ns = test_name == "workload" || test_name == "restart_notice" ? 5.0 : period_ns;
     end
+    // One run may chain several tests, named with commas between them.
+    split_names(test_name, test_names);
     if (!$value$plusargs("watchdog_us=%f", watchdog_us)) begin
-      case (test_name)
-        "log_overflow": watchdog_us = 200.0;
-        "host_race", "full_bucket", "filter_aging": watchdog_us = 80.0;
-        default: watchdog_us = 60.0;
-      endcase
+      watchdog_us = 0.0;
+      foreach (test_names[i]) begin
+        case (test_names[i])
+          "log_overflow": watchdog_us += 200.0;
+          "host_race", "full_bucket", "filter_aging": watchdog_us += 80.0;
+          default: watchdog_us += 60.0;
+        endcase
+      end
     end
     random = new(seed);
     collider = new();
@@ -2308,7 +2526,14 @@ module oregano_fdb_tb;
         finish_run();
       end
     join_none
-    case (test_name)
+    foreach (test_names[i]) begin
+      run_test(test_names[i]);
+    end
+    finish_run();
+  end
+
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
@@ -2320,10 +2545,22 @@ module oregano_fdb_tb;
       "filter_aging": test_filter_aging();
       "issue_order": test_issue_order();
       "ecc_ways": test_ecc_ways();
-      default: fail($sformatf("unknown test %s", test_name));
+      "restart_notice": test_restart_notice();
+      "aging_step": test_aging_step();
+      default: fail($sformatf("unknown test %s", name));
     endcase
-    finish_run();
-  end
+  endtask
+
+  function automatic void split_names(string text, ref string names[$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
 
   // The bench checks its own hash kernel and code before it judges the design with them.
   function automatic void self_check();
