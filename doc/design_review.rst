@@ -91,12 +91,12 @@ so far:
        scan enable pin within 709 ps.
      - major
      - ``func`` holds ``scan_en`` at 0, excludes the scan ports with a written
-       reason and bounds the resets at their synchronizers. The 2.5 ns budget
-       applies in ``shift`` only.
-     - Early sign-off run on both levels in CI. Sign-off timing of the
-       partition passes in both modes at all corners (commit c8f9843), and
-       both levels' pass in both modes at all corners in the release 1.0
-       run (top: shift setup +103.2 ps, hold +9.6 ps).
+       reason and bounds the resets at their synchronizers. ``shift`` leaves
+       ``scan_en`` free and times it, like the scan ports, against the 2.5 ns
+       budget at both levels.
+     - Early sign-off run on both levels in CI. The sign-off runs of the
+       release 1.1 layout that time ``scan_en`` in ``shift`` are still to be
+       made.
    * - R6
      - Packets from new station S at cycles 0 and 1 raise two learns, which
        are issued one after the other and both logged. A station whose

@@ -183,8 +183,10 @@ Lookup rules
   whose ECC word is clean or corrected. An uncorrectable way never hits. If two
   banks hit, which the update protocol never allows, the lowest bank is
   reported.
-- During the clear after a core reset, results have ``not_ready`` = 1, hit = 0,
-  the tag, and every other field 0. Such lookups raise no request.
+- A lookup that meets the clear after a core reset gets a result with
+  ``not_ready`` = 1, hit = 0, the tag, and every other field 0, and raises no
+  request. Which lookups meet it is given in the Specification, section
+  Resets.
 - A source lookup whose learn enable bit and ``CONTROL[0]`` are both set raises
   one of these requests:
 
@@ -258,11 +260,12 @@ idle cycle.
 A read takes the register value when the address byte is sampled, and at the
 same time a read of RESP3 or LOG3 pops its FIFO and a read of STATUS clears
 STATUS[4]. A write takes effect when byte 6 is sampled. A frame cut short
-(``ring_in_valid`` low before byte 6) is forwarded as received. A write in it
-has no effect, while a read has taken effect once its address byte has passed.
-Bytes after the seventh of an unbroken run are forwarded unchanged and are
-never served. A frame that is in progress when a ring reset ends is ignored to
-its end.
+(``ring_in_valid`` low before byte 6) is forwarded with the bytes that have
+passed changed as in a whole frame, and nothing is added. A write in it has no
+effect, while a read has taken effect once its address byte has passed. Bytes
+after the seventh of an unbroken run are forwarded unchanged and are never
+served. A frame that is in progress when a ring reset ends is ignored to its
+end, and its remaining bytes are not forwarded.
 
 .. list-table:: Ring registers
    :header-rows: 1
@@ -280,14 +283,19 @@ its end.
      - STATUS
      - ro
      - [0] core ready (out of reset and the clear has ended), [1] command FIFO
-       full, [2] response waiting, [3] log record waiting, [4] core restarted
-       since the last read of STATUS
+       full, [2] response waiting, [3] log record waiting, [4] core
+       restarted. STATUS[4] is set a few ``ring_clk`` cycles after a core
+       reset ends, when the ring side sees the core's reset request fall, and
+       is cleared by the first read of STATUS after that. It reads 0 while the
+       ring side sees a core reset in progress, and a ring reset does not
+       change it.
    * - 0x04 to 0x07
      - CMD0 to CMD3
      - wo
      - command bits 31:0, 63:32, 95:64 and 127:96. Writing CMD3 pushes the
        command {CMD3, CMD2, CMD1, CMD0}. CMD0 to CMD2 keep their value after a
-       push.
+       push and across a ring reset and are unknown after power-up, so the
+       host writes every word that a command uses.
    * - 0x08 to 0x0B
      - RESP0 to RESP3
      - ro
@@ -301,11 +309,9 @@ its end.
 
 The command, response and log FIFOs each hold 8 entries. A read of RESP3 or
 LOG3 with nothing waiting pops nothing and is served with status OK. Ring
-registers other than ID reset to 0 on a ring reset. STATUS[4] is set a few
-``ring_clk`` cycles after a core reset ends, when the ring side sees the end of
-the core's reset handshake. That is before the clear ends, so a host that sees
-STATUS[4] waits for STATUS[0] or for the RESTARTED response before it writes
-CMD3.
+registers other than ID, STATUS[4] and CMD0 to CMD2 reset to 0 on a ring
+reset. STATUS[4] is set before the clear ends, so a host that sees it waits
+for STATUS[0] or for the RESTARTED response before it writes CMD3.
 
 Host commands
 =============
@@ -410,7 +416,9 @@ Bits marked 0 and fields that a command does not use are ignored.
    * - LOG_ACK
      - OK
      - The tail moves by the count. A count of 0, or more than the records sent
-       and not yet acknowledged, gives BAD_COMMAND and moves nothing.
+       and not yet acknowledged, gives BAD_COMMAND and moves nothing. A record
+       counts as sent once it has entered the log FIFO, at most 8 more than
+       the host has read.
    * - other codes
      - BAD_COMMAND
      - Nothing happens. The response echoes the code and the host tag.
@@ -428,13 +436,25 @@ Responses across a reset
   applied. The core drops the responses to every command it took from the FIFO
   before the reset, and those commands' table changes still reach the log with
   their host tags. Commands pushed after the ring reset are answered normally.
+  A LOG_ACK whose response a ring reset dropped may or may not have moved the
+  tail. The host tells which from the first record sent again, by comparing it
+  with the records it kept.
 - Core reset alone. Queued and pending commands are lost. When the clear after
   the reset ends, the core sends one response with status RESTARTED, command 0
   and tag 0. The host then treats every command still without a response as not
   applied and the table and log as empty. The core keeps no record of commands
-  across its own reset, so it cannot answer them one by one. If a ring reset is
-  seen before the RESTARTED response has been sent, that response is dropped
-  and the host learns of the core reset from STATUS only.
+  across its own reset, so it cannot answer them one by one.
+
+  A ring reset seen before the RESTARTED response has been sent drops it, and
+  one that comes while the response waits in the response FIFO empties the
+  FIFO with it. The host then learns of the core reset from STATUS only. Its
+  first read of STATUS after a core reset has ended shows STATUS[4] = 1,
+  whatever ring resets come before that read.
+
+  A core reset between the reads of one record tears it, and its LOG3 read
+  may pop the first record of the new generation. A host that sees STATUS[4]
+  after reading a record discards that record and, once STATUS[0] is 1,
+  resets the ring, so that every record not acknowledged is sent again.
 - Resets of both domains that overlap are not covered by these rules. The host
   then treats the table as unknown and reads it again through the log after a
   core reset of its own.
@@ -469,7 +489,8 @@ Core registers
 ==============
 
 Core registers are reached only through REG_WRITE and REG_READ. They reset on a
-core reset.
+core reset. Bits outside a register's fields are ignored on write and read as
+0. AGING_PERIOD holds all 32 bits.
 
 .. list-table::
    :header-rows: 1
@@ -530,13 +551,15 @@ core reset.
   four banks of copy A in idle slots and queues a REMOVE for each expired way.
   A step waits until the running scan has visited all 256 buckets, so the
   epoch moves at most once a scan even when AGING_PERIOD is shorter than a
-  scan.
+  scan. A scan takes 12 cycles a bucket with every slot idle and no expired
+  way (3,072 cycles in all), and longer when slots are busy or expired ways
+  are queued for removal.
 - INJECT arms error injection for the next table write (an entry write of any
   update) in the chosen copy, and then its bits [1:0] clear. A value of 1
   flips the stored bit at position 0, and 2 or 3 flip the bits at both
   positions. Positions count over the 94 stored bits {check, data}, so 0 to 85
   are data bits and 86 to 93 check bits 0 to 7. A position above 93 flips
-  nothing, and two equal positions flip one bit.
+  nothing, and two equal positions flip nothing.
 - Each copy reports at most one event of each kind per cycle. ECC_CORRECTED
   counts each lookup result with ``ecc_corrected`` set and each search (update
   search or aging scan read) in which some bank reports a corrected error in
@@ -608,7 +631,7 @@ log FIFO (LOG0 to LOG3) and frees them when the host acknowledges them.
    * - 4
      - REMOVE
      - aging removal
-     - key of the removed entry, valid 0, port, epoch and static 0
+     - key of the removed entry, and valid, port, epoch and static all 0
    * - 5
      - ADD
      - host add
@@ -616,12 +639,13 @@ log FIFO (LOG0 to LOG3) and frees them when the host acknowledges them.
    * - 6
      - DELETE
      - host delete of a present key
-     - key deleted, valid 0, port, epoch and static 0, with the host tag
+     - key deleted, and valid, port, epoch and static all 0, with the host
+       tag
    * - 7
      - EVICT
      - host add into full buckets
-     - key of the evicted entry, valid 0, port, epoch and static 0, with the
-       host tag of the add. It precedes the add's ADD record.
+     - key of the evicted entry, and valid, port, epoch and static all 0,
+       with the host tag of the add. It precedes the add's ADD record.
    * - 8
      - PURGE
      - purge of an uncorrectable way
@@ -656,14 +680,14 @@ Log order and flow control
 - A marked bucket is replayed when the log has at least 32 free records. Its
   bit clears when the REPLAY request enters the update queue. A REPLAY dropped
   on entry (a duplicate, or no room) leaves the bit set, and it is raised again
-  later. If the log fills during the replay, the rest of its records are
-  dropped and the bit is set again.
+  later. If the log fills during the replay, each of its records that finds
+  the log full is dropped and the bit is set again.
 - A replay reads copy A only. It never turns into a PURGE, and an
   uncorrectable way is reported as occupied with no contents. The bucket's
-  bit is then set again, so the bucket is replayed again once the way has been
-  purged or rewritten. The PURGE of that way comes from a lookup or from the
-  next update that searches the bucket, and it is logged like any other
-  change.
+  bit is then set again, so the bucket is replayed on every pass over the
+  bitmap while the log has room, until the way has been purged or rewritten.
+  The PURGE of that way comes from a lookup or from the next update that
+  searches the bucket, and it is logged like any other change.
 - The host acknowledges records with LOG_ACK. The tail moves only then. After a
   ring reset the read pointer returns to the tail, so every record not
   acknowledged is sent again.
@@ -707,7 +731,8 @@ the testbench must check only what the row fixes.
        failed-learn filter (8 keys, oldest replaced). Learns of a key in the
        filter are dropped on entry. The filter is emptied when a REMOVE, PURGE
        or HOST_DELETE is applied and at every epoch step, after which the
-       station's next packet tries again. How many learns fail is free.
+       station's next packet tries again. A HOST_DELETE that finds nothing
+       leaves the filter as it is. How many learns fail is free.
    * - Station moves again while its MOVE is queued
      - The second MOVE is dropped on entry. Once the first is applied, lookups
        from the new port raise a MOVE against the port now stored. The entry
@@ -775,7 +800,8 @@ the testbench must check only what the row fixes.
        replay writes its own records, or marks the bucket again.
    * - Response FIFO full
      - The core holds the response. No response is lost, and commands wait in
-       the command FIFO meanwhile.
+       the command FIFO meanwhile. How many commands are accepted beyond the 8
+       of the command FIFO before NOT_READY is free.
    * - LOG_ACK and records in flight
      - The tail moves when the LOG_ACK is executed, by its count, whatever has
        been sent since.

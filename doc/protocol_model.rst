@@ -390,7 +390,8 @@ uncorrectable way left that a later PURGE would empty. INJECT only flips bits of
 a way as it is written, so the testbench cannot make this upset.
 
 The RTL now leaves a bucket marked when its REPLAY reports an uncorrectable way,
-so that it is replayed again after the way has been purged or written. The
+so that it is replayed on every pass over the bitmap while the log has room,
+until the way has been purged or rewritten. The
 development test shows the bucket replayed again, and replayed empty after the
 purge. The models do not have this rule yet, so the case stays unchecked by
 them.

@@ -328,7 +328,8 @@ Entry to the queue
 - Failed-learn filter. A LEARN that finds no free way fails and its key enters
   an 8-entry filter, replacing the oldest. A LEARN request whose key is in the
   filter is dropped on entry. The filter is emptied whenever a REMOVE, PURGE or
-  HOST_DELETE is applied and at every epoch step.
+  HOST_DELETE is applied and at every epoch step. A HOST_DELETE that finds
+  nothing leaves the filter as it is.
 - The learn enable is ``CONTROL[0]`` together with the request's learn enable
   bit, sampled when merge raises the request.
 
@@ -395,7 +396,7 @@ Clear after core reset
 
 When a core reset ends, both copies clear rows 0 to 255 of every table SRAM, one
 row per cycle in every cycle, not only in idle slots. The clear takes 256
-cycles, and lookups meanwhile return ``not_ready``.
+cycles, and the lookups that meet it return ``not_ready`` (see Resets).
 
 Change log
 ==========
@@ -471,11 +472,12 @@ registers have no reset.
 
 After a core reset:
 
-- The clear occupies exactly 256 cycles, from the first cycle in which a request
-  is accepted. Every request sampled in them gets a result with ``not_ready``
-  set. The first request after them is a normal lookup.
-- When the clear ends, STATUS[0] becomes 1, the core sends one RESTARTED
-  response and STATUS[4] is set. CMD3 writes are accepted again.
+- The clear occupies 256 cycles from the first cycle in which a request is
+  accepted, and a request meets it two cycles after it is sampled. Exactly the
+  requests sampled in the first 254 of those cycles get a result with
+  ``not_ready`` set, and the first request after them is a normal lookup.
+- When the clear ends, STATUS[0] becomes 1 and the core sends one RESTARTED
+  response. CMD3 writes are accepted again.
 - The table and the log are empty, the epoch is 0, stamps start at 0, the
   dropped-change bitmap and the failed-learn filter are empty, and the core
   registers hold their reset values. Queued and pending updates are lost.
@@ -510,8 +512,14 @@ Clocks and modes
 
 - Sign-off has two modes, ``func`` and ``shift``. In ``func`` the constraints
   hold ``scan_en`` at 0 and exclude the scan ports, which carry no functional
-  data. In ``shift`` they hold ``scan_en`` at 1 and both resets inactive, and
-  every port has a 2.5 ns budget.
+  data. In ``shift`` they hold both resets inactive, and every port has a
+  2.5 ns budget.
+- ``scan_en`` is left free in ``shift``. Its input delay (2.5 ns maximum,
+  with a minimum of 0 at the top and 40 ps at the partition) times its rise
+  before the first shift edge and its fall before the capture edge at every
+  scan flop's select pin and clock gate's test enable, in both levels. At the
+  top it reaches both domains, so it has this budget against ``ring_clk`` as
+  well as ``clk``.
 - The ring and core domains meet only in three asynchronous FIFOs of 8 entries
   (commands in, responses and log records out), with Gray pointers through
   ``fdb_sync``, and in the reset synchronizers. Each crossing is bounded by a
