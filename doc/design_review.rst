@@ -5,16 +5,18 @@ Design review
 The plan was reviewed against the requirements before design work began. Rows
 R1 to R13 are that review's findings, and rows S1 to S5 come from a second
 review of the update protocol and the resets. Rows M1 to M3 are faults that
-the protocol models found in the protocol as first written. Each fix is part
-of the Specification and of Interfaces.
+the protocol models found in the protocol as first written. Rows D1 to D3
+are defects found in the design as laid out for release 1.1, each mended in
+the RTL or the constraints and laid out again. Each fix is part of the
+Specification and of Interfaces.
 
 The last column names the check that covers each row, and what it has shown
 so far:
 
 - ``+test=NAME`` is a run of the top-level testbench on the full-size RTL. All
-  ten runs (workload, reset_core, reset_ring, host_race, log_overflow, ecc,
-  full_bucket, new_stations, filter_aging, issue_order) pass at sign-off's
-  bench check.
+  twelve runs (workload, reset_core, reset_ring, host_race, log_overflow, ecc,
+  full_bucket, new_stations, filter_aging followed by aging_step, issue_order,
+  ecc_ways, restart_notice) pass at sign-off's bench check.
 - The development test is the directed test of the top that the RTL is
   developed against. It includes the M1 to M3 cases, each of which fails on
   the RTL before its fix.
@@ -273,14 +275,50 @@ so far:
      - Development test case "host write between flapping stations", and
        ``+test=host_race`` (the add of K is answered within 600 cycles while
        two stations flap) and ``+test=issue_order``.
+   * - D1
+     - A core reset ends, and a ring reset comes while the table is still
+       being cleared (within 25 ns of the release of ``rst_n``, later in the
+       clear, or after the RESTARTED response has entered the response
+       FIFO). The ring reset drops the RESTARTED response, and the host's
+       next STATUS read shows STATUS[4] = 0, so the host keeps a stale
+       mirror of the table and the log.
+     - major
+     - The ring node's restart flag and the edge detector on the core's
+       reset request have no ring reset. The request itself clears them, and
+       the first STATUS read after the request falls clears the flag.
+     - ``+test=restart_notice`` (the three ring resets, each followed by two
+       STATUS reads, and a ring reset alone). It fails on the RTL before the
+       fix in all three cases.
+   * - D2
+     - AGING_PERIOD = 1. The step condition holds again in the cycle after a
+       step, before the scan it starts is active, so the epoch moves by two
+       and entries expire one scan early.
+     - major
+     - A step is also blocked while ``epoch_step`` is high, which is the
+       only cycle between a step and the start of its scan.
+     - ``+test=aging_step``, run after ``filter_aging`` (EPOCH read 40 to 75
+       cycles apart with AGING_PERIOD 1 and 2). It fails on the RTL before
+       the fix (EPOCH 2 then 0).
+   * - D3
+     - The ``shift`` constraints held ``scan_en`` at 1, so no path from it
+       to a scan flop's select pin or a clock gate's test enable was timed
+       in either mode, although the integration notes give it a budget.
+     - minor
+     - ``shift`` leaves ``scan_en`` free at both levels. At the top it has
+       its budget against ``ring_clk`` as well, and its paths launched on
+       one clock and captured on the other are false paths with a written
+       reason, since it is a tester input and no crossing.
+     - Sign-off slack in ``shift`` at both levels (see R5).
 
 Mutation survivors
 ==================
 
 Sign-off's mutation check ran on both levels with the release 1.0 testbench
 (``oregano_fdb_tb`` and its eleven runs), in the sign-off runs of the 1.1
-layout at commit 0854cfd. It passed on both, and 15 mutants survived. The testbench is frozen for this release, so no survivor gets a new
-test yet, and the rows below record them as known weaknesses of the bench.
+layout at commit 0854cfd. It passed on both, and 15 mutants survived. No
+survivor has a new test yet, and the rows below record them as known
+weaknesses of the bench. The only runs added since are those of rows D1 and
+D2.
 
 The partition's check uses the same top-level testbench
 (``designs/fdb_bank.json``), with the mutant compiled into all eight

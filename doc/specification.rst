@@ -19,7 +19,10 @@ and about 300,000 placed cells (305,612 as routed, see Cell count).
 RTL freeze is declared at the RTL of commit 2e5e491: the whole sign-off runs
 of both levels call for no further RTL change, and what they leave open lies in
 the layout. Any later RTL change needs a reason from a report, a review finding
-or a failing test. The outlines are fixed at freeze from measured cell area
+or a failing test. The one change since is the repair of the restart notice
+and the aging step at commit 4ea87e8 (design review, rows D1 and D2), in the
+top's ring node and aging unit, which failing tests called for. The outlines
+are fixed at freeze from measured cell area
 (see Partition and Top). Figures measured so far are given with the run that
 produced them, and they come from the flow's own reports unless a sign-off run
 is named. Every figure that rests on the SRAM's typical-only timing and power
