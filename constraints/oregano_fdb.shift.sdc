@@ -42,10 +42,11 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 
 # SCAN ENABLE
 # scan_en reaches the scan flops and clock gates of both domains, so it has the
-# same budget against ring_clk as against clk. A path that it launches against
-# one clock and that the other clock captures is no crossing, so the bound of
-# one core period between the clocks does not apply to it.
+# same budget against ring_clk as against clk. Its paths from one clock's
+# budget into the other domain are crossings, and the bound of one core period
+# between the clocks would hold a tester input to 709 ps. They are bounded by
+# the shift period instead, as within one domain.
 set_input_delay {*}$ring -max 2500 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk] -through [get_nets scan_en] -to [get_clocks ring_clk]
-set_false_path -from [get_clocks ring_clk] -through [get_nets scan_en] -to [get_clocks clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk]
