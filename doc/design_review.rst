@@ -305,9 +305,10 @@ so far:
        in either mode, although the integration notes give it a budget.
      - minor
      - ``shift`` leaves ``scan_en`` free at both levels. At the top it has
-       its budget against ``ring_clk`` as well, and its paths launched on
-       one clock and captured on the other are false paths with a written
-       reason, since it is a tester input and no crossing.
+       its budget against ``ring_clk`` as well, and its paths from one
+       clock's budget into the other domain are bounded by the 10 ns shift
+       period rather than the crossing bound of 709 ps, with a written
+       reason.
      - Sign-off slack in ``shift`` at both levels (see R5).
 
 Mutation survivors
@@ -318,7 +319,9 @@ Sign-off's mutation check ran on both levels with the release 1.0 testbench
 layout at commit 0854cfd. It passed on both, and 15 mutants survived. No
 survivor has a new test yet, and the rows below record them as known
 weaknesses of the bench. The only runs added since are those of rows D1 and
-D2.
+D2. The sign-off runs of the build of commit f0b70e7, with those runs, leave
+the same survivors, except that the check set aside top mutant 99 (which the
+rows below class as equivalent) and partition mutant 14 hung the bench.
 
 The partition's check uses the same top-level testbench
 (``designs/fdb_bank.json``), with the mutant compiled into all eight

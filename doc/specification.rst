@@ -522,7 +522,9 @@ Clocks and modes
   before the first shift edge and its fall before the capture edge at every
   scan flop's select pin and clock gate's test enable, in both levels. At the
   top it reaches both domains, so it has this budget against ``ring_clk`` as
-  well as ``clk``.
+  well as ``clk``, and its paths from one clock's budget into the other
+  domain are bounded by the 10 ns shift period, not by the crossing bound of
+  one core period.
 - The ring and core domains meet only in three asynchronous FIFOs of 8 entries
   (commands in, responses and log records out), with Gray pointers through
   ``fdb_sync``, and in the reset synchronizers. Each crossing is bounded by a
@@ -947,17 +949,16 @@ analysis drew the whole current along one line across the instance's centre
 and read VSS 4.45% and VDD 2.17%.
 
 The figures of this section come from both levels' sign-off runs of the
-layout built at commit 0854cfd, whose top is that of commit bff9fc9 (the top
-built again on the partition's new views, with setup rounds on the
-extraction with via resistance).
+build of commit f0b70e7, whose top's ECO moves the cells within half a strap
+pitch of the west and east die edges inward, where no VDD strap is drawn.
 
-The analysis reads VDD 1.284% (8.99 mV) and VSS 0.544% (3.81 mV) against the
-top's 1.6% share. On the layout of commit 9b0ac47 it read VDD 0.997% and
-VSS 0.613%, and at release 1.0 VDD 0.915% and VSS 0.583%. At the partitions
-it reads 1.10 to 1.16 mV on VDD and 0.71 to 0.73 mV on VSS. The
-partition's own run, fed at its 1,325 VDD and 1,404 VSS via sites, reads
-VDD 0.513% (3.59 mV) and VSS 0.446% (3.12 mV) against its 0.8% share (0.38%
-and 0.40% at 1.0, over the wider outline).
+The analysis reads VDD 0.913% (6.39 mV) and VSS 0.559% (3.91 mV) against the
+top's 1.6% share. On the layout before the edge move (build of commit
+0854cfd) it read VDD 1.284% and VSS 0.544%, and at release 1.0 VDD 0.915% and
+VSS 0.583%. At the partitions it reads 1.10 to 1.15 mV on VDD and 0.71 to
+0.73 mV on VSS. The partition's own run, fed at its 1,325 VDD and 1,404 VSS
+via sites, reads VDD 0.511% (3.58 mV) and VSS 0.446% (3.12 mV) against its
+0.8% share.
 
 The analysis joins an instance's pin shapes in one node, as if the partition's
 grid conducted ideally between its via sites, so its figure bounds the top's
@@ -979,17 +980,17 @@ above their own. It solves each rail twice.
   instance. For the top's own cells it adds the drop below M7 (via stacks and
   M1/M2 rails), which it takes from the analysis' voltage map: the analysis'
   drop at each cell less the solver's M7 drop at the same cell in the first
-  solution, at most 4.18 mV on VDD and 2.35 mV on VSS.
+  solution, at most 2.87 mV on VDD and 1.81 mV on VSS.
 
 The table gives each bound at the workload and restated at 1.25 times peak
 power with the partition's own drop added. Sign-off's restatement
 (``make check-ir``) adds the partition's drop of the same rail. The solver's
-(``make check-ir-distributed``) adds the partition's worse rail, 0.513%
+(``make check-ir-distributed``) adds the partition's worse rail, 0.511%
 (VDD), to both. The limits are 1.6% for the top's share at the workload and
 3% at 1.25 times peak. Every figure comes from both levels' sign-off runs of
-the build of commit 0854cfd and the two checks on them.
+the build of commit f0b70e7 and the two checks on them.
 
-.. list-table:: Static IR drop per rail, release 1.1 layout (build of commit 0854cfd)
+.. list-table:: Static IR drop per rail, build of commit f0b70e7
    :header-rows: 1
    :widths: 16 10 11 10 11 10 11 10 11
 
@@ -1004,103 +1005,96 @@ the build of commit 0854cfd and the two checks on them.
      - VSS, solver at 1.25 x
    * - ``u_bank_a0``
      - 0.160%
-     - 0.841%
-     - 0.892%
-     - 1.756%
-     - 0.101%
-     - 0.685%
-     - 0.781%
-     - 1.617%
-   * - ``u_bank_a1``
-     - 0.157%
-     - 0.838%
-     - 0.883%
-     - 1.745%
-     - 0.101%
-     - 0.684%
-     - 0.780%
-     - 1.616%
-   * - ``u_bank_a2``
-     - 0.160%
-     - 0.842%
-     - 0.888%
-     - 1.751%
-     - 0.104%
-     - 0.688%
-     - 0.780%
-     - 1.616%
-   * - ``u_bank_a3``
-     - 0.157%
-     - 0.838%
-     - 0.884%
-     - 1.746%
-     - 0.103%
-     - 0.687%
-     - 0.780%
-     - 1.616%
-   * - ``u_bank_b0``
-     - 0.166%
-     - 0.847%
-     - 0.892%
-     - 1.757%
-     - 0.104%
-     - 0.688%
-     - 0.781%
-     - 1.618%
-   * - ``u_bank_b1``
-     - 0.159%
      - 0.839%
-     - 0.884%
-     - 1.746%
-     - 0.101%
-     - 0.685%
-     - 0.780%
-     - 1.616%
-   * - ``u_bank_b2``
-     - 0.160%
-     - 0.842%
-     - 0.890%
-     - 1.754%
-     - 0.101%
-     - 0.685%
-     - 0.780%
-     - 1.616%
-   * - ``u_bank_b3``
-     - 0.159%
-     - 0.840%
-     - 0.890%
+     - 0.891%
      - 1.753%
      - 0.101%
      - 0.685%
+     - 0.781%
+     - 1.615%
+   * - ``u_bank_a1``
+     - 0.157%
+     - 0.836%
+     - 0.883%
+     - 1.743%
+     - 0.101%
+     - 0.684%
      - 0.780%
-     - 1.616%
-   * - top's own cells
-     - 1.284%
-     - 1.606%
-     - 1.798%
-     - 2.248%
-     - 0.544%
-     - 0.681%
-     - 0.789%
-     - 0.987%
+     - 1.614%
+   * - ``u_bank_a2``
+     - 0.161%
+     - 0.841%
+     - 0.888%
+     - 1.749%
+     - 0.104%
+     - 0.688%
+     - 0.780%
+     - 1.614%
+   * - ``u_bank_a3``
+     - 0.157%
+     - 0.836%
+     - 0.884%
+     - 1.744%
+     - 0.103%
+     - 0.687%
+     - 0.780%
+     - 1.614%
+   * - ``u_bank_b0``
+     - 0.164%
+     - 0.845%
+     - 0.893%
+     - 1.755%
+     - 0.104%
+     - 0.688%
+     - 0.781%
+     - 1.615%
+   * - ``u_bank_b1``
+     - 0.159%
+     - 0.837%
+     - 0.884%
+     - 1.744%
+     - 0.103%
+     - 0.686%
+     - 0.780%
+     - 1.614%
+   * - ``u_bank_b2``
+     - 0.160%
+     - 0.840%
+     - 0.890%
+     - 1.752%
+     - 0.101%
+     - 0.686%
+     - 0.780%
+     - 1.614%
+   * - ``u_bank_b3``
+     - 0.159%
+     - 0.838%
+     - 0.890%
+     - 1.751%
+     - 0.101%
+     - 0.685%
+     - 0.780%
+     - 1.614%
+   * - own cells of ``oregano_fdb``
+     - 0.913%
+     - 1.142%
+     - 1.162%
+     - 1.453%
+     - 0.559%
+     - 0.698%
+     - 0.721%
+     - 0.901%
 
-The top's own cells on VDD miss their 1.6% share in the solver, at 1.798%
-(12.59 mV), while sign-off's analysis reads 1.284% there. Every bound at
-1.25 times peak power holds. The worst cells are the port buffers
-(``req_src_data_29_port22311``), hold buffers and a clock leaf buffer in one
-row of the source pin window, within 2.5 um of the die's west edge. The M7
-straps are centred on multiples of 5 um from the spine's centre line, so
-the VDD strap that would fall on the die edge is not drawn and those rails
-are fed from the strap at x = 5 um. The solver reads 6.49 mV on M7 there and
-6.10 mV below it, where the layout of commit 9b0ac47 had 3.97 mV below M7 at
-its worst cell (1.493%). A keep-out of half a strap
-pitch at the west and east die edges, tried on a copy of this build, moved
-every cell but the end caps out of those rows' far ends, but the top placed
-and routed again around it missed flat hold by 1.7 ps at a partition's
-output pins. Since commit f1a7a01 the top's ECO instead moves the cells out
-of both strips on the routed top (351 cells) and keeps its repairs out of
-them, and fill closes the rows. Its flow passed every own check (flat timing
-+19.2 ps setup and +9.8 ps hold), and its sign-off IR has not been run yet. The solver leaves out electromigration, and the partition's own drop is taken
+Every bound holds. The top's own cells are worst on VDD, at 1.162% (8.14 mV,
+hold buffer ``hold30008``, 6.37 mV on M7 and 1.77 mV below) in the solver and
+0.913% in sign-off's analysis. Before the edge move the solver read 1.798%
+there, at the port and hold buffers of one row of the source pin window
+within 2.5 um of the die's west edge. The M7 straps are centred on multiples
+of 5 um from the spine's centre line, so the VDD strap that would fall on
+the die edge is not drawn, and those rails were fed from the strap at
+x = 5 um. The top's ECO now moves the cells out of a strip of half a strap
+pitch along both edges on the routed top (356 cells in this build) and keeps
+its repairs out of it, and fill closes the rows. The solver leaves out electromigration, and the partition's own drop is taken
 from its run at one instance's feed, not from a run of all eight together.
 
 Power estimate

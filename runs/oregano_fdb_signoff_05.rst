@@ -42,13 +42,31 @@ fell under the bound of one core period between the clocks::
         709.0  709.0   max_delay
                             -3776.0   slack (VIOLATED)
 
-``scan_en`` is a tester input and no crossing, so commit a78e0f3 gives it the
-same 2.5 ns / 0 budget against ``ring_clk`` and makes its paths launched on
-one clock and captured on the other false. On the routed ECO stage the top
-then reads, in shift, setup +157.2 ps (the log FIFO's words into the ring
-node's read register) and hold +10.4 ps, and at ``scan_en`` itself setup
-+4,386 ps (``clk``, into ``u_bank_a1``), +6,041 ps (``ring_clk``) and hold
-+41.4 ps at the fast corner.
+Commit a78e0f3 gave ``scan_en`` the same 2.5 ns / 0 budget against
+``ring_clk`` and made its paths launched on one clock and captured on the
+other false, naming the port's net in ``-through``. The layout program took
+that, and on the routed ECO stage the top read, in shift, setup +157.2 ps
+(the log FIFO's words into the ring node's read register) and hold
++10.4 ps, and at ``scan_en`` itself setup +4,386 ps (``clk``, into
+``u_bank_a1``), +6,041 ps (``ring_clk``) and hold +41.4 ps at the fast
+corner. Sign-off's timing, however, crashed on those false paths in every
+shift corner, in the early check and in the whole run alike::
+
+    Signal 11 received
+     2# sta::dbNetwork::id(sta::Net const*) const
+     4# sta::ExceptionThru::matches(...)
+    ERROR sdc          0 of 1 items passed, 5090 s
+
+With ``-through`` on the port instead, the false paths matched no path and
+sign-off's constrained check refused the crossing as unbounded (``clk to
+ring_clk: no bound on the paths to u_ring.address[0]$_DFFE_PP_/SE and 992
+more``). Commit 959d64f bounds those paths instead, by
+``set_max_delay -ignore_clock_latency`` of one shift period from the port,
+as within one domain, and the early run of the top then passes
+``exceptions``, ``constrained`` and ``sdc``. The top built again from it has
+the same final DEF checksum as the build of commit f0b70e7, so the whole
+run below judges the same layout, and only its timing checks read the
+constraints of commit a78e0f3.
 
 Flow and own checks
 -------------------
