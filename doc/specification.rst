@@ -1222,15 +1222,16 @@ of commit 9298c79 into an empty build folder, gives SIGNOFF PASS on the
 partition with 29 checks and on the top with 30, IR among them. Its
 partition is 60.0% utilized against the 62% target.
 
-The layout of release 1.1, built by ``make signoff`` from a clean clone of
-commit c6c2700 into an empty build folder and signed off there with
-``--record`` on each level, gives SIGNOFF PASS on the partition with 27
-checks (``lock`` and ``record`` not applicable in that clone). The top's run
-had passed every check that had ended when this was written, its timing
-among them; its IR, routing and clock checks had not ended. The release runs
+The layout of release 1.1 is the build of commit f0b70e7, with the repairs
+of design review rows D1 to D3. Each level was signed off on it with
+``--record`` in a clean clone: the partition at commit f0b70e7 gives SIGNOFF
+PASS with 28 checks, and the top at commit c4619ec, whose shift constraints
+time ``scan_en`` and whose top has the same DEF, had passed every check that had ended when this was written, timing
+among them, and its IR, routing, constraint and clock checks had passed on
+the same layout in the earlier runs (``runs/oregano_fdb_signoff_05.rst``). The release runs
 with ``--release`` are still to be made. Its partition is 63.5% utilized as
-routed (see Partition). Top figures below are from the top's timing reports
-of that run, flat figures from ``make check-flat`` on the same build.
+routed (see Partition). Flat figures come from ``make check-flat`` on the
+same build.
 
 .. list-table::
    :header-rows: 1
@@ -1241,26 +1242,26 @@ of that run, flat figures from ``make check-flat`` on the same build.
      - Top
      - Flat (flow's extraction)
    * - worst setup, func, SS
-     - +14.5 ps
-     - +23.3 ps
-     - +22.6 ps
+     - +11.1 ps
+     - +16.8 ps
+     - +16.5 ps
    * - endpoints under 10 ps, func, SS
      - 0
      - 0
      - 0
    * - worst setup, shift, SS
-     - +7,242 ps
-     - +130.4 ps
-     - +130.3 ps
+     - +5,828 ps
+     - +155.4 ps
+     - +154.7 ps
    * - worst hold, both modes, FF
-     - +10.9 ps
-     - +9.8 ps
-     - +9.8 ps
+     - +8.9 ps
+     - +10.3 ps
+     - +8.9 ps
 
 The aim of +10 ps of setup is met on both levels and in flat timing, in both
 modes. Every routed timing of the flow, flat timing among them, reads an
 extraction that counts the resistance of the vias; without it the flow read
 the top's paths into the partitions up to 26 ps better than sign-off, and the
 release 1.1 layout of commit 9b0ac47 closed at +7.6 ps at the top's sign-off
-(``runs/setup_margin.rst``). The flow's report and sign-off now agree within
-0.7 ps at the top's worst endpoint.
+(``runs/setup_margin.rst``). The flow's report and sign-off agree within
+0.3 ps at the top's worst endpoint.

@@ -25,6 +25,10 @@ What was run
    build, the top with ``-j 12`` and the partition beside it with ``-j 3``,
    then ``make check-ir``, ``make check-ir-distributed`` and
    ``make check-handoff`` on those runs.
+5. After the fix of the shift constraints (commit 959d64f), the top built
+   again in the working folder, sign-off's timing checks alone on it, and a
+   whole top run with ``--record`` in a clean clone of commit c4619ec given
+   a copy of that build.
 
 Scan enable in shift
 --------------------
@@ -64,9 +68,11 @@ more``). Commit 959d64f bounds those paths instead, by
 ``set_max_delay -ignore_clock_latency`` of one shift period from the port,
 as within one domain, and the early run of the top then passes
 ``exceptions``, ``constrained`` and ``sdc``. The top built again from it has
-the same final DEF checksum as the build of commit f0b70e7, so the whole
-run below judges the same layout, and only its timing checks read the
-constraints of commit a78e0f3.
+the same final DEF checksum as the build of commit f0b70e7. On its routed
+ECO stage the flow's timing reads, at ``scan_en`` in shift, setup
++3,983 ps (``clk``, into ``u_bank_a1/scan_en``) and +5,491 ps
+(``ring_clk``, into ``u_ring.u_cmd_fifo``), and hold +50.3 ps (``clk``) and
++130.0 ps (``ring_clk``) with the fast library on the slow extraction.
 
 Flow and own checks
 -------------------
@@ -107,13 +113,68 @@ equivalence of both levels' last netlists with the RTL ends ``EQUIVALENT``.
 Sign-off
 --------
 
-Both levels' runs with ``--record`` were started on the clone's build at
-21:37 UTC. The partition's had passed design, equiv, bench, coverage,
-mutants, rtl, gatesim, placement, routing, lvs, power, electrical, parasitics,
-corners, clocks, sdc, constrained, exceptions and slack (36 items) when this
-was written. Its slack in the shift mode, with ``scan_en`` timed, reads setup
-+5,828 ps at SS, the worst being ``scan_en`` into the hold gate of
-``g_table[11].g_segment[14]``, and hold +8.9 ps at FF. Its func setup reads
-+11.1 ps at SS and hold +8.9 ps at FF. The top's run had passed design,
-equiv, bench (16 items, the two new runs among them), coverage, mutants,
-gatesim, rtl, placement, grid and crossings.
+- ``fdb_bank``, clone of commit f0b70e7, ``-j 3`` beside the top::
+
+      N/A   record       17 figures were written to runs/signoff.csv, not compared
+      SIGNOFF PASS fdb_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+  With ``scan_en`` timed in shift the partition times 34,164 endpoints
+  (28,136 before) under 3 exceptions (4 before). Its worst shift setup is
+  ``scan_en`` into the hold gate of ``g_table[11].g_segment[14]``, +5,828 ps.
+  Func setup fell from +14.5 to +11.1 ps and hold from +10.9 to +8.9 ps,
+  the port registers' clock arrival spread is 19.9 ps (13.4 ps before), and
+  power is 92.55 mW.
+- ``oregano_fdb``, clone of commit f0b70e7, ``-j 12``, about two hours::
+
+      ERROR sdc          0 of 1 items passed, 5090 s
+      PASS  ir           2 of 2 items passed, 5735 s
+      SIGNOFF FAIL oregano_fdb (not signed off): 21 passed; failed: corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions; not applicable: frozen, antenna, rebuilt, faults, record
+
+  Every check that reads the shift constraints failed on the crash above.
+  All others passed, among them routing, DRC, LVS, grid, IR and power. Its
+  figures in ``runs/signoff.csv`` were not kept.
+- ``oregano_fdb``, timing checks only, on the working folder's build with
+  the constraints of commit 959d64f (the same DEF):
+  ``signoff run --only parasitics,slack,clocks,electrical,sdc,exceptions,constrained,corners``::
+
+      PASS  slack        39 of 39 items passed, 2357 s
+      PASS  corners      11 of 11 items passed, 2357 s
+
+  Worst slack: func setup +16.8 ps at SS and hold +10.3 ps at FF, shift
+  setup +155.4 ps and hold +10.3 ps.
+- ``oregano_fdb``, clone of commit c4619ec (the constraints of commit
+  959d64f, the same DEF, the check-ir-distributed row gone from the pending
+  list), ``-j 12 --record``, started at 23:45 UTC. When this was written it
+  had passed lock, size, structure, design, equiv, bench, coverage,
+  placement, gatesim, rtl, mutants, lvs, crossings, grid, macros, drc,
+  power, electrical, parasitics, slack and corners, with the same slack as
+  the timing run above; ir, routing, sdc, exceptions, constrained, clocks,
+  levels, goals and record had not ended. Its routing check worked through
+  its tiles several times slower than in the run of commit f0b70e7.
+
+IR
+--
+
+From the run of commit f0b70e7 and the two own checks on it::
+
+    PASS ir restated: worst 1.142% at oregano_fdb VDD (limit 3.0% at 1.25 x power)
+      own cells: worst 8.14 mV (1.162%) at hold30008, 6.37 mV at M7 and 1.77 mV below; at 1.25 x power: 1.453% against 3.0%
+    PASS VDD: worst 8.14 mV = 1.162% against 1.6%
+    PASS VSS: worst 5.47 mV = 0.781% against 1.6%
+    IR DISTRIBUTED PASS
+
+Sign-off's analysis reads VDD 0.913% (6.39 mV) and VSS 0.559% (3.91 mV),
+against 1.284% and 0.544% before the edge move. The worst cell of the own
+solver is no longer on the die edge, so the miss that stood in
+``signoff/pending`` is closed and the row is gone.
+
+===================================  ===================  ===================
+Figure                               c6c2700 / 0854cfd    f0b70e7
+===================================  ===================  ===================
+Top IR, sign-off, VDD / VSS          1.284% / 0.544%      0.913% / 0.559%
+Top own cells, own solver, VDD       1.798%               1.162%
+Worst at 1.25 x peak, own solver     2.248%               1.755%
+Worst at 1.25 x peak, sign-off       1.606%               1.142%
+Partition setup / hold, sign-off     +14.5 / +10.9 ps     +11.1 / +8.9 ps
+Flat setup / hold (func)             +22.6 / +9.8 ps      +16.5 / +8.9 ps
+===================================  ===================  ===================

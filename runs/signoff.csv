@@ -4,18 +4,18 @@ fdb_bank,bench_latency_cycles,13
 fdb_bank,bench_line_rate_end_ns,6187.09
 fdb_bank,bench_line_rate_start_ns,1933.09
 fdb_bank,bench_served_gbps,947.8
-fdb_bank,cell_area_um2,4628.49
+fdb_bank,cell_area_um2,4627.14
 fdb_bank,core_area_um2,36303
 fdb_bank,die_area_um2,37260
 fdb_bank,excepted_endpoints,30
-fdb_bank,exceptions,4
-fdb_bank,hold_slack_ns,0.010864
+fdb_bank,exceptions,3
+fdb_bank,hold_slack_ns,0.008909
 fdb_bank,period_ns,0.709
-fdb_bank,power_mw,92.552
-fdb_bank,setup_slack_ns,0.014484
+fdb_bank,power_mw,92.5454
+fdb_bank,setup_slack_ns,0.011072
 fdb_bank,synth_cells,20951
-fdb_bank,timed_endpoints,28136
-fdb_bank,wire_length_um,474345
+fdb_bank,timed_endpoints,34164
+fdb_bank,wire_length_um,473368
 oregano_fdb,bench_cycles,7000
 oregano_fdb,bench_latency_cycles,13
 oregano_fdb,bench_line_rate_end_ns,6187.09
