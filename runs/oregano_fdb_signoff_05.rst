@@ -147,10 +147,14 @@ Sign-off
   list), ``-j 12 --record``, started at 23:45 UTC. When this was written it
   had passed lock, size, structure, design, equiv, bench, coverage,
   placement, gatesim, rtl, mutants, lvs, crossings, grid, macros, drc,
-  power, electrical, parasitics, slack and corners, with the same slack as
-  the timing run above; ir, routing, sdc, exceptions, constrained, clocks,
-  levels, goals and record had not ended. Its routing check worked through
-  its tiles several times slower than in the run of commit f0b70e7.
+  power, electrical, parasitics, slack, corners, constrained, exceptions,
+  clocks and sdc, with the same slack as the timing run above::
+
+      PASS  sdc          21 of 21 items passed, 7452 s
+
+  ir, routing, levels, goals and record had not ended. From about 01:00 UTC
+  it ran one job at a time (load about 1), each audit of the constraints
+  taking about 20 minutes, and its routing tiles waited behind them.
 
 IR
 --
