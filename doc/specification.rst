@@ -1223,7 +1223,7 @@ partition with 29 checks and on the top with 30, IR among them. Its
 partition is 60.0% utilized against the 62% target.
 
 The layout of release 1.1 is the build of commit f0b70e7, with the repairs
-of design review rows D1 to D3. Each level was signed off on it with
+of design review rows D1 to D3. Sign-off ran on each level of it with
 ``--record`` in a clean clone: the partition at commit f0b70e7 gives SIGNOFF
 PASS with 28 checks, and the top at commit c4619ec, whose shift constraints
 time ``scan_en`` and whose top has the same DEF, had passed every check that had ended when this was written, timing and
