@@ -1226,9 +1226,9 @@ The layout of release 1.1 is the build of commit f0b70e7, with the repairs
 of design review rows D1 to D3. Sign-off ran on each level of it with
 ``--record`` in a clean clone: the partition at commit f0b70e7 gives SIGNOFF
 PASS with 28 checks, and the top at commit c4619ec, whose shift constraints
-time ``scan_en`` and whose top has the same DEF, had passed every check that had ended when this was written, timing and
-constraints among them, and its IR and routing checks had passed on the same
-layout in the earlier run (``runs/oregano_fdb_signoff_05.rst``). The release runs
+time ``scan_en`` and whose top has the same DEF, passed 28 checks and failed only ``levels``, which found no partition run
+in its build folder; that check passes with the partition's run of the same
+GDS (``runs/oregano_fdb_signoff_05.rst``). The release runs
 with ``--release`` are still to be made. Its partition is 63.5% utilized as
 routed (see Partition). Flat figures come from ``make check-flat`` on the
 same build.

@@ -21,16 +21,16 @@ oregano_fdb,bench_latency_cycles,13
 oregano_fdb,bench_line_rate_end_ns,6187.09
 oregano_fdb,bench_line_rate_start_ns,1933.09
 oregano_fdb,bench_served_gbps,947.8
-oregano_fdb,cell_area_um2,11990.5
+oregano_fdb,cell_area_um2,12004.5
 oregano_fdb,core_area_um2,431946
 oregano_fdb,die_area_um2,432000
-oregano_fdb,excepted_endpoints,972
-oregano_fdb,exceptions,14
-oregano_fdb,hold_slack_ns,0.009789
-oregano_fdb,max_delays_ns,0.709
+oregano_fdb,excepted_endpoints,49776
+oregano_fdb,exceptions,15
+oregano_fdb,hold_slack_ns,0.010316
+oregano_fdb,max_delays_ns,10.709
 oregano_fdb,period_ns,0.709
-oregano_fdb,power_mw,772.337
-oregano_fdb,setup_slack_ns,0.023305
-oregano_fdb,synth_cells,52929
-oregano_fdb,timed_endpoints,71188
-oregano_fdb,wire_length_um,1.50243e+06
+oregano_fdb,power_mw,32.5245
+oregano_fdb,setup_slack_ns,0.016753
+oregano_fdb,synth_cells,53314
+oregano_fdb,timed_endpoints,87456
+oregano_fdb,wire_length_um,1.48897e+06
