@@ -45,8 +45,12 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 # same budget against ring_clk as against clk. Its paths from one clock's
 # budget into the other domain are crossings, and the bound of one core period
 # between the clocks would hold a tester input to 709 ps. They are bounded by
-# the shift period instead, as within one domain.
+# the shift period instead, as within one domain. The bound keeps the clock
+# latencies, as the budget's single-cycle check does: without them it would be
+# one insertion delay tighter than the budget in the flat netlist, and the
+# partition's timing view, whose scan_en check holds its internal clock
+# latency, could not express it.
 set_input_delay {*}$ring -max 2500 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
-set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
-set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk]
+set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks ring_clk]
+set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks clk]
