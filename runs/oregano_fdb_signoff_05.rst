@@ -73,6 +73,10 @@ ECO stage the flow's timing reads, at ``scan_en`` in shift, setup
 +3,983 ps (``clk``, into ``u_bank_a1/scan_en``) and +5,491 ps
 (``ring_clk``, into ``u_ring.u_cmd_fifo``), and hold +50.3 ps (``clk``) and
 +130.0 ps (``ring_clk``) with the fast library on the slow extraction.
+Without the clock latencies that bound was one insertion delay tighter than
+the port budget and failed ``make check-correlation``, which was not run
+again on this commit; commit d52c2cf keeps them
+(``timing_view_correlation.rst``, The scan enable's bound in shift).
 
 Flow and own checks
 -------------------

@@ -187,6 +187,45 @@ The largest difference is 3.8 ps at setup (``u_bank_a1/up_way[2]``) and
 88 ps of slack. The views reach the partitions' ``clk`` pins at most 1.3 ps
 later than flat timing (``u_bank_b2``). The check passes.
 
+The scan enable's bound in shift
+--------------------------------
+
+Since commit adb828d ``scan_en`` is timed in shift, and commit 959d64f bound
+its paths at the top by ``set_max_delay 10000 -ignore_clock_latency`` to
+each clock. ``make check-correlation`` was not run again after that commit.
+In the release run's ``make checks`` at commit ee6572c it failed in shift at
+the slow corner::
+
+    shift  slow   setup  bank_input      3232   3232    4159.0    4413.7    +254.7  u_bank_b1/scan_en
+    FAIL correlation: shift slow setup, view-based slack differs from flat by +254.7 ps at u_bank_b1/scan_en (flat 4159.0, view 4413.7), above 10 ps
+    shift  slow   setup  port             575    564    3734.6    3987.0    +252.4  scan_en
+    CORRELATION FAIL: 2 items, limit 10 ps
+
+Without the clock latencies the bound drops the capture clock's insertion
+delay, which in the flat netlist runs through the partition's tree to each
+scan flop. The partition's view holds that internal latency inside its
+``scan_en`` setup check, where the bound cannot remove it, so the view read
+one partition insertion delay more slack. The bound replaces the port
+budget's single-cycle check on every path from ``scan_en``, so it was also
+tighter than that budget. Timed on the routed top with placement
+parasitics, one path into ``u_bank_a1`` reads:
+
+===========================================  ============
+Check on ``scan_en`` to ``u_bank_a1``        Setup slack
+===========================================  ============
+Single-cycle check against the port budget   +4,943.3 ps
+Bound with ``-ignore_clock_latency``         +4,569.0 ps
+Bound keeping the clock latencies            +4,943.3 ps
+===========================================  ============
+
+Commit d52c2cf keeps the latencies. ``make check-correlation`` on the top
+built from it (the same final DEF) passes; ``scan_en`` now differs by 0.4 ps
+(+4,365.4 ps flat, +4,365.8 ps with the views, at ``u_bank_a1``). The
+largest difference over every boundary endpoint is 4.0 ps at setup
+(``u_bank_a0/up_way[2]``) and 3.4 ps at hold (``u_bank_b2/up_way[2]`` and
+``u_bank_b0/ur_way[3]``), in both modes, and the views reach the partitions'
+``clk`` pins at most 1.0 ps later than flat timing.
+
 Hand-off SPEF per corner
 ------------------------
 
