@@ -1223,13 +1223,13 @@ partition with 29 checks and on the top with 30, IR among them. Its
 partition is 60.0% utilized against the 62% target.
 
 The layout of release 1.1 is the build of commit f0b70e7, with the repairs
-of design review rows D1 to D3. Sign-off ran on each level of it with
-``--record`` in a clean clone: the partition at commit f0b70e7 gives SIGNOFF
-PASS with 28 checks, and the top at commit c4619ec, whose shift constraints
-time ``scan_en`` and whose top has the same DEF, passed 28 checks and failed only ``levels``, which found no partition run
-in its build folder; that check passes with the partition's run of the same
-GDS (``runs/oregano_fdb_signoff_05.rst``). The release runs
-with ``--release`` are still to be made. Its partition is 63.5% utilized as
+of design review rows D1 to D3. The release run of commit d52c2cf, a whole
+``make signoff`` with ``--release`` from a clean checkout into an empty build
+folder, built the same DEFs again and gives SIGNOFF PASS on the partition
+with 29 checks. The top passed 29 checks and failed only ``record``, whose
+power figure had been written by a run without the partition's run beside
+it (``runs/oregano_fdb_signoff_06.rst``), so the top is not yet signed off
+on this layout. Its partition is 63.5% utilized as
 routed (see Partition). Flat figures come from ``make check-flat`` on the
 same build.
 

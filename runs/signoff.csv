@@ -29,7 +29,7 @@ oregano_fdb,exceptions,15
 oregano_fdb,hold_slack_ns,0.010316
 oregano_fdb,max_delays_ns,10.709
 oregano_fdb,period_ns,0.709
-oregano_fdb,power_mw,32.5245
+oregano_fdb,power_mw,772.887
 oregano_fdb,setup_slack_ns,0.016753
 oregano_fdb,synth_cells,53314
 oregano_fdb,timed_endpoints,87456
