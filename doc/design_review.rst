@@ -26,14 +26,11 @@ so far:
 - CI runs the early sign-off run (``signoff run --early``) on both levels and
   the floorplan and scan check (``checks/floorplan.tcl``) on every landing.
 - Placement timing comes from the flow's own reports at the slow corner.
-- Both levels' whole sign-off runs give SIGNOFF PASS in the release 1.0 run
-  (commit 9298c79), IR among the top's checks, and the own check that shares
-  each partition's current among its supply vias passes too. Flat timing
-  across the hierarchy passes on the same layout. In the first release run of the 1.1
-  layout (commit d52c2cf) the partition gives SIGNOFF PASS and the top fails
-  only ``record`` (its recorded power), so the rows below whose evidence is
-  a 1.1 sign-off run rest on the checks of that run, not on a passing
-  verdict of the top.
+- Both levels' whole sign-off runs give SIGNOFF PASS in the release runs of
+  release 1.0 (commit 9298c79) and release 1.1 (commit 229f555), IR among
+  the top's checks, and the own check that shares each partition's current
+  among its supply vias passes too. Flat timing across the hierarchy passes
+  on the same layouts.
 
 .. list-table::
    :header-rows: 1

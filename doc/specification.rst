@@ -745,13 +745,11 @@ Cell count
 
 The plan was about 34,000 cells for a partition and about 32,000 for the top's
 own logic, about 300,000 placed cells in all. With 16 ways per bucket, the top
-of its range, the routed layout of release 1.1 (sign-off runs of the
-clean-clone build of commit c6c2700) measures the following, with release
-1.0's placed counts (commit 9298c79) beside it.
-Placed counts are sign-off's: every standard cell with the clock tree, scan,
-hold, repair and port buffers, without fill, taps and macros. The top's
-1.1 counts are the flow's, whose counting gives sign-off's figures exactly on
-the partition; the top's sign-off figures had not been written.
+of its range, the routed layout of release 1.1 (release run of commit
+229f555) measures the following, with release 1.0's placed counts (commit
+9298c79) beside it. Synthesized and placed counts are sign-off's: placed
+counts take every standard cell with the clock tree, scan, hold, repair and
+port buffers, without fill, taps and macros.
 
 .. list-table::
    :header-rows: 1
@@ -766,29 +764,29 @@ the partition; the top's sign-off figures had not been written.
    * - ``fdb_bank``, one instance
      - 34,000
      - 20,951
-     - 29,661
+     - 29,642
      - 28,688
      - 5,965
    * - ``fdb_bank``, eight instances
      - 272,000
      - 167,608
-     - 237,288
+     - 237,136
      - 229,504
      - 47,720
    * - ``oregano_fdb``, own logic
      - 32,000
-     - 52,929
-     - 76,941
+     - 53,314
+     - 76,930
      - 76,108
      - 16,133
    * - total
      - 304,000
-     - 220,537
-     - 314,229
+     - 220,922
+     - 314,066
      - 305,612
      - 63,853
 
-The placed total lies 3.4% over the plan, and the two levels miss it in
+The placed total lies 3.3% over the plan, and the two levels miss it in
 opposite directions.
 
 - The partition has the planned flops (5,965 against about 6,000), but about
@@ -796,19 +794,20 @@ opposite directions.
   wide complex gates: 5,292 of them are AO, OA, AOI and OAI cells, among them
   1,426 of the eight-input AO332 and OA332. The average cell is 0.158 um2,
   not 0.14, so the cell area (4,537 um2 at 1.0) came within 5% of the planned
-  4,760 while the count did not. Layout adds 8,710 cells (29% of the placed
-  count), mostly hold buffers (5,655) and rebuffering (1,975); the 15 ps setup
-  margin of release 1.1 added 973 cells to 1.0's count.
+  4,760 while the count did not. Layout adds 8,691 cells (29% of the placed
+  count), mostly hold buffers (5,641) and rebuffering (1,970). Release 1.1,
+  repaired to a 15 ps setup margin, places 954 cells more than 1.0.
 - The top's own logic has 16,133 flops, where the first plan's 18 scan
   chains held at most 7,200. The sequencer (5,096, its 16-entry queue alone
   1,952), the ring node's three crossing FIFOs (3,191), the two merges
   (3,478), the mirror checker (1,083) and the two dispatches (1,987) hold
   most of them. Per flop the top is no denser than the partition. Layout adds
-  24,012 (31% of the placed count) cells, most of them buffers on the spine's long nets (14,687: load,
-  length and rebuffering), hold buffers (7,460) and the clock tree (1,211).
+  23,616 cells (31% of the placed count), most of them buffers on the spine's
+  long nets (14,291: 11,447 for load, 1,342 for length and 1,502 from
+  rebuffering), hold buffers (7,117) and the clock tree (1,480).
 
 The buffer counts are by instance name in the routed netlists of the same
-build. The taps add 5,729 cells to a partition and 12,504 to the top, 372,565
+build. The taps add 5,729 cells to a partition and 12,504 to the top, 372,402
 cells with them. Nothing was added or removed to reach a size.
 
 Power grid
@@ -1222,16 +1221,13 @@ of commit 9298c79 into an empty build folder, gives SIGNOFF PASS on the
 partition with 29 checks and on the top with 30, IR among them. Its
 partition is 60.0% utilized against the 62% target.
 
-The layout of release 1.1 is the build of commit f0b70e7, with the repairs
-of design review rows D1 to D3. The release run of commit d52c2cf, a whole
-``make signoff`` with ``--release`` from a clean checkout into an empty build
-folder, built the same DEFs again and gives SIGNOFF PASS on the partition
-with 29 checks. The top passed 29 checks and failed only ``record``, whose
-power figure had been written by a run without the partition's run beside
-it (``runs/oregano_fdb_signoff_06.rst``), so the top is not yet signed off
-on this layout. Its partition is 63.5% utilized as
-routed (see Partition). Flat figures come from ``make check-flat`` on the
-same build.
+Release 1.1, a whole ``make signoff`` with ``--release`` from a clean
+checkout of commit 229f555 into an empty build folder, gives SIGNOFF PASS on
+the partition with 29 checks and on the top with 30, IR and ``levels``
+among them (``runs/oregano_fdb_signoff_07.rst``). Its layout is the build of
+commit f0b70e7, with the repairs of design review rows D1 to D3, built again
+with the same DEFs. Its partition is 63.5% utilized as routed (see
+Partition). Flat figures come from ``make check-flat`` on the same build.
 
 .. list-table::
    :header-rows: 1

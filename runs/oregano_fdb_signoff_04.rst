@@ -2,9 +2,9 @@ Release 1.1 candidate: both levels from a clean clone of commit c6c2700
 =======================================================================
 
 This record holds the build of the release 1.1 layout from a clean clone and
-its sign-off runs with ``--record``. It is not the release run, which is
-still to be made; the comparison with release 1.0 below is renewed from that
-run once it is made.
+its sign-off runs with ``--record``. It is not the release run. The release
+run of release 1.1 and its comparison with release 1.0 are in
+``oregano_fdb_signoff_07.rst``.
 
 What was run
 ------------

@@ -3,6 +3,8 @@ Release 1.1 run of commit d52c2cf: the partition passes, the top fails only its 
 
 This record holds the first release run of the release 1.1 layout, from a
 clean clone of commit d52c2cf into an empty build folder, and what it found.
+The release run of commit 229f555, which passed on both levels, is in
+``oregano_fdb_signoff_07.rst``.
 
 What was run
 ------------
