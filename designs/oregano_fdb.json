@@ -63,7 +63,7 @@
       "+test=reset_core +seed=2",
       "+test=reset_ring +seed=3",
       "+test=host_race +seed=4",
-      "+test=log_overflow +seed=5",
+      "+test=log_overflow,replay_search +seed=5",
       "+test=ecc +seed=6",
       "+test=full_bucket +seed=7",
       "+test=new_stations +seed=8",

@@ -297,6 +297,7 @@ package fdb_tb_host;
     int           learns_by_key [logic [59:0]];
     record_t      purges [$];
     record_t      removes [$];
+    record_t      replays [$];
     int           known_ring_resets;
 
     function void take_record(logic [127:0] word);
@@ -355,6 +356,9 @@ package fdb_tb_host;
       end
       if (record.op == OP_REMOVE) begin
         removes.push_back(record);
+      end
+      if (record.op == OP_REPLAY) begin
+        replays.push_back(record);
       end
       held.push_back(word);
       unacked++;
@@ -476,6 +480,20 @@ package fdb_tb_host;
         log_ack(2048, outcome);
         while (ack_inflight != 0 && outcome == 0) begin
           service(1000, activity);
+        end
+      end
+    endtask
+
+    // Serves the ring until no response or record has been waiting for some rounds, and acknowledges nothing.
+    task read_waiting();
+      int quiet;
+      bit activity;
+      quiet = 0;
+      while (quiet < 3) begin
+        service(1000, activity);
+        quiet = activity || outstanding.size() != 0 ? 0 : quiet + 1;
+        if (!activity) begin
+          repeat (16) @(posedge ring.ring_clk);
         end
       end
     endtask

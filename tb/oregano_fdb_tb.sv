@@ -1186,6 +1186,305 @@ module oregano_fdb_tb;
     $display("RUN log_overflow mirror entries %0d", model_entries);
   endtask
 
+  // REPLAY SEARCH
+  // Fills the log to exactly 2,048 records with learns of new stations and reads every record, so that the
+  // host's mirror stays exact and nothing is dropped.
+  task automatic refill_log(string what);
+    logic [31:0] log_status;
+    logic [59:0] key;
+    int bank;
+    int way;
+    int rounds;
+    host.read_waiting();
+    host.reg_read(REG_LOG_STATUS, log_status);
+    rounds = 0;
+    while (log_status[11:0] < 12'd2048 && !log_status[12] && log_status[23:13] == 0 && rounds < 4) begin
+      for (int i = int'(log_status[11:0]); i < 2048; i++) begin
+        do begin
+          key = random.key();
+        end while (host.mirror.find(0, key, bank, way) || !host.mirror.choose_new(0, key, bank, way));
+        u_src.push(key, 1'b1, 6'(random.below(52)));
+      end
+      cycles(LATENCY + 60);
+      host.read_waiting();
+      host.reg_read(REG_LOG_STATUS, log_status);
+      rounds++;
+    end
+    if (log_status != 32'h0000_1800) begin
+      fail($sformatf("%s: LOG_STATUS %h, expected a full log of 2048 records and no mark", what, log_status));
+    end
+    u_src.done.delete();
+  endtask
+
+  // The checker searches the dropped-change bitmap one word at a time, and the lowest marked bucket of the
+  // word it has read becomes the REPLAY request: also in the cycle in which the bucket is found, when the log
+  // has room and the update queue takes the request at once.
+  // Part 1: two host deletes are dropped while the log is full, in buckets whose bitmap words are 63 words
+  // apart in search order. The first is found while the log is full and waits for room; the second is
+  // found after the first bucket's REPLAY has entered the queue.
+  // Part 2: in each round one learn of a new station is looked up while the log is full, and the host starts
+  // an acknowledge of 32 records 12 cycles later in each round than in the one before, from 24 cycles before
+  // the lookup to 108 cycles after it. A learn whose record still finds the log full marks its bucket. When
+  // the acknowledge lands before the checker next reads that bucket's word, the checker finds the bucket
+  // with room in the log and the request leaves in that same cycle, long after the previous REPLAY has left
+  // the queue. The host must receive the station from the REPLAY of its own bucket, and no other bucket may
+  // be replayed. Some rounds must find the learn logged and some dropped, so that they straddle the
+  // acknowledge.
+  task automatic test_replay_search();
+    logic [31:0] log_status;
+    logic [59:0] first_key;
+    logic [59:0] second_key;
+    logic [59:0] checked [$];
+    logic [59:0] key;
+    int bank;
+    int way;
+    int bucket;
+    int first_bank;
+    int first_bucket;
+    int second_bank;
+    int second_bucket;
+    int first_word;
+    int second_word;
+    int word;
+    int rounds;
+    int adds;
+    int outcome;
+    int replays_before;
+    int records_before;
+    int records_start;
+    int first_ways;
+    int second_ways;
+    int other_ways;
+    int dropped_rounds;
+    int logged_rounds;
+    int offset;
+    bit logged;
+    bit held;
+    response_t response;
+
+    $display("RUN replay_search ring_ns %0.3f", ring_ns);
+    start_up();
+    write_register(REG_CONTROL, 32'h1);
+    records_start = host.records_seen;
+
+    // Learning fills the log to within a few records of full. The host reads every record, so its mirror
+    // stays exact, and acknowledges none.
+    host.auto_ack = 0;
+    host.command_record_limit = 8;
+    u_src.rate = 0.2;
+    u_src.traffic_learn = 1;
+    u_src.keep_all = 0;
+    u_src.mode = 2;
+    log_status = '0;
+    rounds = 0;
+    while (log_status[11:0] < 12'd2000 && !log_status[12] && rounds < 400) begin
+      host.serve(int'(150.0 * period_ns / ring_ns));
+      host.reg_read(REG_LOG_STATUS, log_status);
+      if (log_status[11:0] >= 12'd1900) begin
+        u_src.rate = 0.005;
+      end
+      rounds++;
+    end
+    u_src.mode = 0;
+    u_src.traffic_learn = 0;
+    cycles(LATENCY + 40);
+    host.reg_read(REG_LOG_STATUS, log_status);
+    $display("RUN replay_search LOG_STATUS %h after %0d learning rounds", log_status, rounds);
+    if (log_status[12] || log_status[23:13] != 0 || log_status[11:0] < 12'd1900) begin
+      fail($sformatf("LOG_STATUS %h: learning must leave the log short of full with nothing dropped", log_status));
+      return;
+    end
+
+    // Host adds of new keys, each to a free way and so one record each, fill the log exactly.
+    adds = 2048 - int'(log_status[11:0]);
+    for (int i = 0; i < adds; i++) begin
+      do begin
+        key = random.key();
+      end while (host.mirror.find(0, key, bank, way) || !host.mirror.choose_new(0, key, bank, way));
+      host.add(key, 6'd12, 1'b0, response);
+      if (response.status != STATUS_OK) begin
+        fail($sformatf("ADD %0d of %0d answered %0d", i, adds, response.status));
+      end
+    end
+    // The host reads every record before the deletes, so that none is waiting when they are dropped.
+    cycles(40);
+    host.read_waiting();
+    host.reg_read(REG_LOG_STATUS, log_status);
+    if (host.records_seen - records_start != 2048) begin
+      fail($sformatf("%0d records read of a full log", host.records_seen - records_start));
+    end
+    if (log_status != 32'h0000_1800) begin
+      fail($sformatf("LOG_STATUS %h after %0d adds, expected a full log of 2048 records and no mark", log_status, adds));
+      return;
+    end
+    note("log full");
+
+    // PART 1
+    // The first delete marks its bucket, which the checker finds and holds while the log is full.
+    first_key = '0;
+    foreach (host.learns_by_key[k]) begin
+      if (first_key == '0 && host.mirror.find(0, k, bank, way)) begin
+        first_key = k;
+        first_bank = bank;
+        first_bucket = bucket_of(k, bank);
+      end
+    end
+    if (first_key == '0) begin
+      fail("no learned key in the mirror to delete");
+      return;
+    end
+    first_word = (first_bank * 256 + first_bucket) / 16;
+    second_word = (first_word + 63) % 64;
+    second_key = '0;
+    foreach (host.learns_by_key[k]) begin
+      if (second_key == '0 && host.mirror.find(0, k, bank, way)) begin
+        word = (bank * 256 + bucket_of(k, bank)) / 16;
+        if (word == second_word) begin
+          second_key = k;
+          second_bank = bank;
+          second_bucket = bucket_of(k, bank);
+        end
+      end
+    end
+    if (second_key == '0) begin
+      fail($sformatf("no learned key in the mirror in bitmap word %0d", second_word));
+      return;
+    end
+    $display("RUN replay_search first delete bank %0d bucket %0d (word %0d), second bank %0d bucket %0d (word %0d)",
+             first_bank, first_bucket, first_word, second_bank, second_bucket, second_word);
+    replays_before = host.replays.size();
+    records_before = host.records_seen;
+    host.delete_key(first_key, response);
+    if (response.status != STATUS_OK) begin
+      fail($sformatf("DELETE of %h while the log is full answered %0d", first_key, response.status));
+    end
+    // two passes over the bitmap, so that the first bucket is found before the second is marked
+    cycles(300);
+    host.delete_key(second_key, response);
+    if (response.status != STATUS_OK) begin
+      fail($sformatf("DELETE of %h while the log is full answered %0d", second_key, response.status));
+    end
+    cycles(40);
+    host.read_waiting();
+    host.reg_read(REG_LOG_STATUS, log_status);
+    if (log_status != {8'd0, 11'd2, 1'b1, 12'd2048}) begin
+      fail($sformatf("LOG_STATUS %h after two deletes into a full log, expected 2048 records and 2 buckets marked",
+                     log_status));
+    end
+    if (host.records_seen != records_before) begin
+      fail($sformatf("%0d records read while the log was full", host.records_seen - records_before));
+    end
+
+    // The host acknowledges 64 records, room for both snapshots, with no other traffic.
+    host.log_ack(64, outcome);
+    if (outcome != 0) begin
+      fail($sformatf("LOG_ACK of 64 records not taken (outcome %0d)", outcome));
+    end
+    cycles(800);
+    host.read_waiting();
+    host.reg_read(REG_LOG_STATUS, log_status);
+    if (log_status != {8'd0, 11'd0, 1'b0, 12'd2016}) begin
+      fail($sformatf("LOG_STATUS %h after both replays, expected 2016 records and no mark", log_status));
+    end
+
+    // Each marked bucket is replayed once, whole, under its own location, and nothing else is replayed.
+    first_ways = 0;
+    second_ways = 0;
+    other_ways = 0;
+    for (int i = replays_before; i < host.replays.size(); i++) begin
+      if (int'(host.replays[i].bank) == first_bank && int'(host.replays[i].bucket) == first_bucket) begin
+        first_ways++;
+      end else if (int'(host.replays[i].bank) == second_bank && int'(host.replays[i].bucket) == second_bucket) begin
+        second_ways++;
+      end else begin
+        other_ways++;
+      end
+    end
+    $display("RUN replay_search REPLAY records: %0d of the first bucket, %0d of the second, %0d of others",
+             first_ways, second_ways, other_ways);
+    if (first_ways != WAYS || second_ways != WAYS || other_ways != 0) begin
+      fail($sformatf("REPLAY records %0d, %0d and %0d, expected %0d of each marked bucket and none of others",
+                     first_ways, second_ways, other_ways, WAYS));
+    end
+    if (host.mirror.find(0, first_key, bank, way) || host.mirror.find(0, second_key, bank, way)) begin
+      fail("the mirror still holds a key deleted while the log was full");
+    end
+    checked.push_back(first_key);
+    checked.push_back(second_key);
+    note("deletes replayed");
+
+    // PART 2
+    dropped_rounds = 0;
+    logged_rounds = 0;
+    for (int r = 0; r < 12; r++) begin
+      refill_log($sformatf("round %0d", r));
+      do begin
+        key = random.key();
+      end while (host.mirror.find(0, key, bank, way) || !host.mirror.choose_new(0, key, bank, way));
+      replays_before = host.replays.size();
+      offset = 12 * r - 24;
+      fork
+        begin
+          cycles(offset > 0 ? offset : 0);
+          host.log_ack(32, outcome);
+        end
+        begin
+          cycles(offset < 0 ? -offset : 0);
+          u_src.push(key, 1'b1, 6'd33);
+        end
+      join
+      if (outcome != 0) begin
+        fail($sformatf("round %0d: LOG_ACK of 32 records not taken (outcome %0d)", r, outcome));
+      end
+      cycles(800);
+      host.read_waiting();
+      host.reg_read(REG_LOG_STATUS, log_status);
+      if (log_status[23:13] != 0) begin
+        fail($sformatf("round %0d: LOG_STATUS %h, a bucket is still marked", r, log_status));
+      end
+      logged = host.learns_by_key.exists(key);
+      held = host.mirror.find(0, key, bank, way);
+      if (!held) begin
+        fail($sformatf("round %0d: the learn of %h was neither logged nor replayed", r, key));
+      end
+      bucket = bucket_of(key, bank);
+      first_ways = 0;
+      other_ways = 0;
+      for (int i = replays_before; i < host.replays.size(); i++) begin
+        if (held && int'(host.replays[i].bank) == bank && int'(host.replays[i].bucket) == bucket) begin
+          first_ways++;
+        end else begin
+          other_ways++;
+          if (other_ways == 1) begin
+            fail($sformatf("round %0d: REPLAY of bank %0d bucket %0d, where no change was dropped", r,
+                           host.replays[i].bank, host.replays[i].bucket));
+          end
+        end
+      end
+      if (logged) begin
+        logged_rounds++;
+      end else begin
+        dropped_rounds++;
+      end
+      if (held && first_ways != (logged ? 0 : WAYS)) begin
+        fail($sformatf("round %0d: %0d REPLAY records of bank %0d bucket %0d after a learn that was %s", r,
+                       first_ways, bank, bucket, logged ? "logged" : "dropped"));
+      end
+      checked.push_back(key);
+    end
+    $display("RUN replay_search %0d learns dropped, %0d logged", dropped_rounds, logged_rounds);
+    // The rounds must straddle the acknowledge: some learns find the log full and some find room.
+    if (dropped_rounds == 0 || logged_rounds == 0) begin
+      fail($sformatf("%0d learns dropped and %0d logged: the rounds do not straddle the acknowledge",
+                     dropped_rounds, logged_rounds));
+    end
+    note("acknowledge rounds done");
+
+    host.auto_ack = 1;
+    host.drain();
+    verify_keys(checked, "keys deleted or learned while the log was full");
+  endtask
+
   // ECC
   task automatic test_ecc();
     logic [59:0] family [$];
@@ -2506,6 +2805,7 @@ module oregano_fdb_tb;
       foreach (test_names[i]) begin
         case (test_names[i])
           "log_overflow": watchdog_us += 200.0;
+          "replay_search": watchdog_us += 160.0;
           "host_race", "full_bucket", "filter_aging": watchdog_us += 80.0;
           default: watchdog_us += 60.0;
         endcase
@@ -2539,6 +2839,7 @@ module oregano_fdb_tb;
       "reset_ring": test_reset_ring();
       "host_race": test_host_race();
       "log_overflow": test_log_overflow();
+      "replay_search": test_replay_search();
       "ecc": test_ecc();
       "full_bucket": test_full_bucket();
       "new_stations": test_new_stations();
