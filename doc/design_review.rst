@@ -7,16 +7,19 @@ R1 to R13 are that review's findings, and rows S1 to S5 come from a second
 review of the update protocol and the resets. Rows M1 to M3 are faults that
 the protocol models found in the protocol as first written. Rows D1 to D3
 are defects found in the design as laid out for release 1.1, each mended in
-the RTL or the constraints and laid out again. Each fix is part of the
+the RTL or the constraints and laid out again. Row F1 (section Faults that
+passed the bench) is a one-line fault in the RTL that every run of the
+testbench passed, and the test added for it. Each fix is part of the
 Specification and of Interfaces.
 
 The last column names the check that covers each row, and what it has shown
 so far:
 
 - ``+test=NAME`` is a run of the top-level testbench on the full-size RTL. All
-  twelve runs (workload, reset_core, reset_ring, host_race, log_overflow, ecc,
-  full_bucket, new_stations, filter_aging followed by aging_step, issue_order,
-  ecc_ways, restart_notice) pass at sign-off's bench check.
+  twelve runs (workload, reset_core, reset_ring, host_race, log_overflow
+  followed by replay_search, ecc, full_bucket, new_stations, filter_aging
+  followed by aging_step, issue_order, ecc_ways, restart_notice) pass at
+  sign-off's bench check.
 - The development test is the directed test of the top that the RTL is
   developed against. It includes the M1 to M3 cases, each of which fails on
   the RTL before its fix.
@@ -51,9 +54,10 @@ so far:
      - Refreshes are not logged. A dropped change sets one bit per bank and
        bucket (1,024 bits), and a marked bucket is replayed as a snapshot of
        all its ways, empty ones included, with a fresh stamp.
-     - ``+test=log_overflow`` passes. Of 2,400 records read, 208 are REPLAY
-       records, and the host's mirror rebuilt from the log equals the table. Update
-       protocol model (message model).
+     - ``+test=log_overflow`` passes. Of 2,313 records read, 160 are REPLAY
+       records (10 buckets marked), and the host's mirror rebuilt from the log
+       equals the table. ``+test=replay_search`` (row F1). Update protocol
+       model (message model).
    * - R2
      - The command FIFO holds five applied commands. A core reset alone
        rewinds the core's read pointer and the core applies them again. A
@@ -323,7 +327,9 @@ survivor has a new test yet, and the rows below record them as known
 weaknesses of the bench. The only runs added since are those of rows D1 and
 D2. The sign-off runs of the build of commit f0b70e7, with those runs, leave
 the same survivors, except that the check set aside top mutant 99 (which the
-rows below class as equivalent) and partition mutant 14 hung the bench.
+rows below class as equivalent) and partition mutant 14 hung the bench. The
+top's mutation check with replay_search added (row F1, commit 81735eb) leaves
+the same eight top survivors and again sets aside mutant 99.
 
 The partition's check uses the same top-level testbench
 (``designs/fdb_bank.json``), with the mutant compiled into all eight
@@ -415,7 +421,8 @@ Top
      - needs a longer run
      - It shows only once ECC_UNCORRECTABLE passes 2^29 without a read. Even
        at the peak rate of two events per cycle that takes 2^28 cycles (about
-       190 ms), and the longest run (log_overflow) ends at about 77 us.
+       190 ms), and the longest run (log_overflow followed by replay_search)
+       ends at about 173 us.
    * - 7 (all)
      - ``cmd_valid`` not masked by ``core_hold``
      - bench gap
@@ -493,3 +500,56 @@ the bench is opened again. Partition 24, 29 and 100 are masked by the top and
 need a check at the partition's ports. Top 7 and 19 only move a boundary that
 the specification leaves open, so a test for them would hold the design to
 more than the specification.
+
+Faults that passed the bench
+============================
+
+A one-line change to the RTL that every run of the testbench passes marks a
+test that is missing. Each row names the change, why the runs missed it, the
+test added for it and what that test shows with the change compiled in. The
+RTL itself is not changed for these rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 30 25 18
+
+   * - ID
+     - Change
+     - Why the runs missed it
+     - Test added
+     - Result
+   * - F1
+     - In ``fdb_mirror``, the candidate's location register ``found_index``
+       loads while a candidate is held instead of while the search runs
+       (``if (!found)`` before its load becomes ``if (!(!found))``).
+     - The REPLAY request is built from ``found_index``. With the change
+       the register still holds the previous candidate in the cycle a
+       bucket is found and takes the new one a cycle later. A request that
+       the queue takes in that first cycle names the previous bucket, and
+       when it enters, the bit of the bucket just found clears. A candidate
+       found while the log is full waits for room, and the register is
+       right by then. In log_overflow each later candidate was found within
+       one pass of the bitmap (128 cycles) after the previous REPLAY
+       entered. That REPLAY reads its 16 ways over about 230 cycles, so it
+       was still queued or pending, and the request was dropped on entry as
+       a duplicate. The bit stayed set, the register took the found bucket,
+       and every bucket was replayed in the end, one step later.
+     - ``+test=replay_search``, run after log_overflow in the run with seed
+       5. Part 1: two host deletes are dropped while the log is full, in
+       bitmap words 63 words apart in search order; each bucket must be
+       replayed once, whole, and the mirror must lose both keys. Part 2:
+       twelve rounds, each with one learn of a new station into a full log
+       and an acknowledge of 32 records started from 24 cycles before to
+       108 cycles after the lookup. The host must receive every station,
+       from its LEARN record or from the REPLAY of its own bucket, no other
+       bucket may be replayed, and the rounds must include both logged and
+       dropped learns. Lookups of all these keys must then agree with the
+       mirror.
+     - Passes on the RTL (2 learns logged, 10 dropped and replayed). With
+       the change in a scratch copy of the RTL and the bench built as
+       sign-off builds it, the run fails: in 4 of the 10 rounds with a
+       dropped learn the host never received the station and another
+       bucket was replayed instead (13 errors). Run alone with seeds 1 to 7
+       the test fails in 3 to 9 rounds each. Part 1 alone passes with the
+       change: its second request meets the first bucket's REPLAY still
+       pending and is dropped as a duplicate.
